@@ -40,7 +40,9 @@ foreach inst [$block getInsts] {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch
+# one cut column a stack keeps its M3 to M7 pads narrow, so that signal wires pass
+# between the stacks (runs/006: 11.5% more M3, VDD drop 1.09% to 1.59%)
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $stack_columns
 
 # M8 straps run only over the line buffers, where there are no rails. Over the rows an M8
 # strap keeps the other net's stacks away and cuts whole rails off (PDN-0179).

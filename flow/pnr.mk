@@ -1,6 +1,13 @@
 PNR_NETLIST ?= $(BUILD)/1_synth.v
 PNR_SDC ?= constraints/func.sdc
 PNR_SETTINGS ?= flow/settings.tcl
+SETTINGS_FLOORPLAN := flow/settings.tcl $(foreach stage,platform floorplan scan,flow/settings/$(stage).tcl)
+SETTINGS_PDN := $(SETTINGS_FLOORPLAN) flow/settings/pdn.tcl
+SETTINGS_PLACE := $(SETTINGS_PDN) flow/settings/place.tcl
+SETTINGS_CTS := $(SETTINGS_PLACE) flow/settings/cts.tcl
+SETTINGS_GRT := $(SETTINGS_CTS) flow/settings/grt.tcl
+SETTINGS_DRT := $(SETTINGS_GRT) flow/settings/drt.tcl
+SETTINGS_FINISH := $(SETTINGS_DRT) flow/settings/finish.tcl
 PNR_REPORTS := $(BUILD)/reports
 PNR_LOGS := $(BUILD)/logs
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -11,9 +18,9 @@ pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 
 # each stage reruns when the content of its scripts or its input changes
-$(eval $(call stamp,floorplan,flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(PNR_NETLIST)))
-$(eval $(call stamp,pdn,flow/settings.tcl flow/pdn.tcl $(BUILD)/2_1_floorplan.odb))
-$(eval $(call stamp,place,flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC) $(wildcard constraints/*.tcl) $(BUILD)/2_2_pdn.odb))
+$(eval $(call stamp,floorplan,$(SETTINGS_FLOORPLAN) flow/floorplan.tcl flow/scan_swap.tcl $(PNR_NETLIST)))
+$(eval $(call stamp,pdn,$(SETTINGS_PDN) flow/pdn.tcl $(BUILD)/2_1_floorplan.odb))
+$(eval $(call stamp,place,$(SETTINGS_PLACE) flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC) $(wildcard constraints/*.tcl) $(BUILD)/2_2_pdn.odb))
 $(STAMPS)/floorplan.md5: $(PNR_NETLIST)
 $(STAMPS)/pdn.md5: $(BUILD)/2_1_floorplan.odb
 $(STAMPS)/place.md5: $(BUILD)/2_2_pdn.odb

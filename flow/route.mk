@@ -2,7 +2,6 @@ ROUTE_SDC ?= constraints/func.sdc
 ROUTE_REPORTS := $(BUILD)/reports
 ROUTE_LOGS := $(BUILD)/logs
 ROUTE_OPENROAD := openroad -exit -no_init -threads $(THREADS)
-ROUTE_SETTINGS := flow/settings.tcl
 ROUTE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -17,10 +16,10 @@ finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 final: gds
 
-$(eval $(call stamp,cts,$(ROUTE_SETTINGS) flow/cts.tcl $(ROUTE_SDC) $(wildcard constraints/*.tcl) $(BUILD)/3_place.odb))
-$(eval $(call stamp,grt,$(ROUTE_SETTINGS) flow/grt.tcl $(BUILD)/4_cts.odb))
-$(eval $(call stamp,route,$(ROUTE_SETTINGS) flow/drt.tcl $(BUILD)/5_1_grt.odb))
-$(eval $(call stamp,finish,$(ROUTE_SETTINGS) flow/finish.tcl $(BUILD)/5_2_route.odb))
+$(eval $(call stamp,cts,$(SETTINGS_CTS) flow/cts.tcl $(ROUTE_SDC) $(wildcard constraints/*.tcl) $(BUILD)/3_place.odb))
+$(eval $(call stamp,grt,$(SETTINGS_GRT) flow/grt.tcl $(BUILD)/4_cts.odb))
+$(eval $(call stamp,route,$(SETTINGS_DRT) flow/drt.tcl $(BUILD)/5_1_grt.odb))
+$(eval $(call stamp,finish,$(SETTINGS_FINISH) flow/finish.tcl $(BUILD)/5_2_route.odb))
 $(eval $(call stamp,gds,flow/gds.py $(BUILD)/6_final.def))
 $(STAMPS)/cts.md5: $(BUILD)/3_place.odb
 $(STAMPS)/grt.md5: $(BUILD)/4_cts.odb
