@@ -17,9 +17,12 @@ all: final
 # the whole sign-off: every level rebuilt to GDS, the command's every check,
 # and the project's own checks on the final database
 signoff: final
-	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)
-	$(MAKE) scan-shift x-check power-ratios GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb
-	INPUT_DB=$(BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) -k scan-shift x-check power-ratios check_clock check_floorplan \
+	  GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb || status=1; \
+	INPUT_DB=$(BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
+	exit $$status
 
 # continuous integration: function checks, the flow through placement, the
 # early constraint check on the placed database and the floorplan check

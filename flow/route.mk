@@ -74,3 +74,15 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 	  -rd out_file=$@ -r flow/gds.py > $(ROUTE_LOGS)/6_gds.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(ROUTE_LOGS)/6_gds.log; exit 1; }
 	@tail -n 1 $(ROUTE_LOGS)/6_gds.log
+
+# insertion delay at both corners, each in a session of its own
+CLOCK_DB ?= $(BUILD)/6_final.odb
+CLOCK_SPEF ?= $(if $(findstring 6_final,$(CLOCK_DB)),$(BUILD)/6_final.spef)
+.PHONY: check_clock
+check_clock: $(CLOCK_DB)
+	@mkdir -p $(ROUTE_LOGS)
+	@status=0; for corner in ss ff; do \
+	  INPUT_DB=$< SPEF=$(CLOCK_SPEF) SDC=$(ROUTE_SDC) CLOCK_CORNER=$$corner \
+	    $(ROUTE_OPENROAD) flow/check_clock.tcl > $(ROUTE_LOGS)/check_clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ok|MISS|     |parasitics|check_clock)' $(ROUTE_LOGS)/check_clock_$$corner.log; \
+	done; exit $$status

@@ -1,0 +1,94 @@
+# clock insertion delay and skew at one corner, SRAM clock pins included
+source [file dirname [info script]]/settings.tcl
+set_thread_count $thread_count
+
+set insertion_limit 350.0
+set corner $::env(CLOCK_CORNER)
+
+source $platform_dir/liberty_suppressions.tcl
+set libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted"
+} else {
+  source $rc_tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# sinks
+# The 64x64 macro's write clock is no register clock in its Liberty, so every macro
+# input that a clock reaches is taken as well.
+set sinks [all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0 && ![get_property $pin is_register_clock]} {
+      lappend sinks $pin
+    }
+  }
+}
+
+# arrivals of the rising edge, by clock
+set misses 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[get_property $clock is_generated]} {
+    continue
+  }
+  set edge [lindex [$clock waveform] 0]
+  set count 0
+  set early inf
+  set late -inf
+  foreach pin $sinks {
+    set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+    if {$name ni $clocks} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set arrival_early [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || $arrival_early eq ""} {
+      puts "MISS $corner $name: no arrival at [get_full_name $pin]"
+      incr misses
+      continue
+    }
+    set arrival [expr {$arrival - $edge}]
+    set arrival_early [expr {$arrival_early - $edge}]
+    incr count
+    if {$arrival > $late} {
+      set late $arrival
+      set late_pin [get_full_name $pin]
+    }
+    if {$arrival_early < $early} {
+      set early $arrival_early
+      set early_pin [get_full_name $pin]
+    }
+  }
+  if {$count == 0} {
+    puts "MISS $corner $name: no sinks"
+    incr misses
+    continue
+  }
+  set verdict [expr {$late <= $insertion_limit ? "ok" : "MISS"}]
+  if {$verdict ne "ok"} {
+    incr misses
+  }
+  puts [format "%-4s %s %s: %d sinks, insertion %.1f to %.1f ps (at most %.0f), skew %.1f ps" \
+    $verdict $corner $name $count $early $late $insertion_limit [expr {$late - $early}]]
+  puts "     earliest $early_pin"
+  puts "     latest   $late_pin"
+}
+puts "parasitics: $parasitics"
+if {$misses} {
+  puts "check_clock: $misses misses"
+  exit 1
+}
+puts "check_clock: 0 misses"
