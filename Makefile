@@ -12,7 +12,7 @@ PYTHON := /usr/bin/python3
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all FORCE ci ci-function ci-flow signoff
-all: final
+all: final views
 
 # the whole sign-off: every level rebuilt to GDS, the command's every check,
 # and the project's own checks on the final database

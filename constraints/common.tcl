@@ -1,7 +1,10 @@
 # drivers and loads
 # every input, the clocks too, is driven by an x4 kit buffer, and every output
 # sees one such buffer's input and about 20 um of wire
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::timing_model]} {
+  # the timing views go without drivers, which write_timing_model would count into every arc
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # on-chip variation

@@ -68,10 +68,91 @@ and chain 7 on ``pclk`` (441 flops), at 100 MHz. ``scan_out`` is low
 whenever ``scan_en`` is low. The six first stages of the clock-domain
 synchronizers and the four reset-synchronizer flops are not on any chain.
 
-Views
------
+Hand-off views
+--------------
 
-``make final`` streams the GDS and writes the final netlist, DEF and
-parasitics once detailed routing completes; the LEF abstract and the
-Liberty timing views are not produced yet. Every figure that rests on the
-two SRAM macros uses their typical-only views and is an estimate.
+``make gds`` streams the layout into ``build/saluda_cfar/6_final.gds``.
+``make views`` writes the other views into ``build/saluda_cfar/views/``
+from the final database, which is brought up to date first. Another
+database can be given as ``VIEWS_DB``, and is then taken as it is. The views
+are written again only when the content of the database, the constraints or
+the view scripts changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written by
+   * - ``saluda_cfar.lef``
+     - every pin, VDD and VSS as their M9 straps, and an obstruction over
+       the whole outline on each layer that the block uses (M1 to M9)
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``saluda_cfar_ss.lib``, ``saluda_cfar_ff.lib``
+     - timing model of the functional mode at SS and at FF
+     - ``write_timing_model``
+   * - ``saluda_cfar.v``
+     - final netlist without tap and fill cells
+     - ``write_verilog -remove_cells``
+   * - ``saluda_cfar_ss.spef``, ``saluda_cfar_ff.spef``
+     - parasitics of each corner
+     - ``extract_parasitics`` with the platform's rules
+   * - ``saluda_cfar_func.sdc``, ``saluda_cfar_shift.sdc``
+     - the block's constraints of each mode, as read with the clock tree
+       built
+     - ``write_sdc``
+
+Each corner is written in an openroad session of its own that loads only
+that corner's libraries. With both corners loaded, the fast model would take
+the slow corner's clock-to-output delays and hide hold misses at the top.
+The session extracts the routed database and writes the corner's SPEF.
+Because the kit has one set of extraction rules, both SPEF files carry the
+same parasitics.
+
+The timing models are written from the functional constraints with the
+clock propagated, but without the input driving cell, because
+``write_timing_model`` adds the driver's delay to every arc (30 to 40 ps at
+SS). They also leave out the block's 5% derates, since the top applies its
+own to these arcs. ``clk`` and ``pclk`` carry the tree's insertion delay as
+minimum and maximum clock tree path arcs. Because the functional mode holds
+``scan_en`` and ``test_mode`` low, those two inputs have no arcs and
+``scan_out`` has no clock-to-output arc. ``apb_paddr[1:0]`` are not used and
+have no arcs either. VDD and VSS appear in the Liberty views as input pins
+without arcs.
+
+The SDC files keep the drivers, loads and derates. They are written in a
+session that holds both corners' parasitics, and each port delay refers to
+the register clock pin nearest the mean clock arrival at both corners. That
+pin lies inside the block, and the files therefore apply to the block's own
+netlist and parasitics.
+
+The views have not yet been built from the final database. They were built
+from the globally routed database (``5_1_grt.odb``) in its place. A database without detailed
+routes has its parasitics estimated from the global routes
+(``estimate_parasitics -global_routing``) instead of extracted. On that
+database the views gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+   * - pins of the Liberty view (the netlist's 230 ports, VDD and VSS)
+     - 232
+     - 232
+   * - clock to output, 104 outputs
+     - 459 to 660 ps
+     - 260 to 362 ps
+   * - ``clk`` insertion delay
+     - 230 to 327 ps
+     - 149 to 207 ps
+
+Every clock-to-output and clock tree table is larger at SS than at FF, and
+every setup and hold window is wider. The LEF has the same 232 pins, its
+size is that of the die (117.342 x 185.76 um), and it reads into OpenROAD
+and KLayout without errors or warnings. The extraction was also run on a
+database taken after two detailed-routing iterations, with routing faults
+still open. It gave the same pins and arcs, with clock to output of 456 to
+647 ps at SS and 259 to 355 ps at FF. Every figure that rests on the two
+SRAM macros uses their typical-only views and is an estimate.
