@@ -113,13 +113,13 @@ marked open is not fixed in this version.
    * - P4
      - ``rst_n`` falls just after an edge with ``map_tvalid`` high: ``map_tready`` comes from a flop with a synchronous reset and stays high until the next edge, so a cell is taken as the skid buffer clears. ``apb_pready`` and ``det_tvalid`` behave alike.
      - medium
-     - Open: gate the three outputs with the asynchronously asserted synchronized reset of their domain.
-     - open, listed in the pending list
+     - Each of the three outputs is its flop ANDed with the inverse of its domain's synchronized reset, which asserts with the pin, so it falls before the next edge. The skid buffer and the FIFO take their transfers from the gated outputs.
+     - bench ``reset_core`` (``rst_n`` falls after an edge with a cell and a record transferred, and at every other core reset), ``reset_apb`` (``presetn`` falls after the edge that raised ``apb_pready``)
    * - P5
      - After 255 flagged maps the 256th wraps ``ERRORS`` to 0, and a zero count never sets ``FRAME_ERROR``.
      - low
-     - Open: send a per-lane error toggle with the status word.
-     - open, listed in the pending list
+     - The status word carries an event bit per lane, set when the low bit of ``ERRORS`` has toggled since the last word was loaded, and every word with the bit set sets ``FRAME_ERROR``.
+     - bench ``framing`` (one-cell maps bring ``ERRORS`` to 255, then the 256th flagged map must set ``FRAME_ERROR``)
    * - P6
      - A long APB reset freezes the status transfer, so the first transfer after it carries counts from before the reset.
      - low

@@ -437,10 +437,16 @@ low for 32 cycles of ``clk`` and until the acknowledge is low, then sends the
 cleared counters. The registers therefore show a count at most about 60 ns
 old, never a mixture of two counts. The exception is the first transfer
 after an APB reset, which can carry counts held since before that reset;
-the next transfer, about 45 ns later, brings current ones. ``FRAME_ERROR`` is set by a status
-transfer that brings a nonzero ``ERRORS`` value different from the one held;
-the first transfer after an APB reset only loads the counts, so errors
-counted before that reset are not reported again.
+the next transfer, about 45 ns later, brings current ones.
+
+Each status word also carries one event bit per lane, set when at least one
+map of that lane has ended with the framing error flag since the previous
+word was loaded. ``FRAME_ERROR`` is set by every status transfer whose event
+bit is set, so it is set by the 256th flagged map as by the first, although
+``ERRORS`` then wraps to 0. The first transfer after an APB reset only loads
+the counts, so errors counted before that reset are not reported again. A
+map that ends flagged shortly before a core reset can lose its end-of-map
+record in the reset and still set ``FRAME_ERROR``.
 
 Resets
 ------
@@ -453,10 +459,11 @@ Resets
      - ``pclk`` domain
    * - ``rst_n`` alone
      - Lanes, packer, detection FIFO and the core configuration are cleared.
-       ``map_tready`` and ``det_tvalid`` fall within two cycles of ``rst_n``
-       falling, and the records in flight are lost. After the reset the core
-       has no valid configuration, so ``map_tready`` stays low until a
-       transfer has delivered one. The next cell accepted is cell 0 of a map.
+       ``map_tready`` and ``det_tvalid`` fall as soon as ``rst_n`` falls,
+       before the next edge of ``clk``, so no cell or record is transferred
+       after the reset has asserted. The records in flight are lost. After
+       the reset the core has no valid configuration, so ``map_tready`` stays
+       low until a transfer has delivered one. The next cell accepted is cell 0 of a map.
      - Registers keep their values. ``CORE_RESET`` reads 1 while the core is
        in reset, a transfer in progress is withdrawn, and configuration writes
        do not wait. After the reset a transfer starts by itself if ``DIRTY``
@@ -466,9 +473,11 @@ Resets
      - Lanes keep running on the core configuration, which stays in use until
        the next transfer.
      - Every register returns to its reset value, a pending apply is
-       dropped, and ``apb_pready`` is low while the domain is in reset. The
-       domain leaves reset two ``pclk`` edges after ``presetn`` rises, and an
-       access started before that waits until it has.
+       dropped. ``apb_pready`` falls as soon as ``presetn`` falls, before the
+       next edge of ``pclk``, and stays low while the domain is in reset, so
+       no access completes during the reset. The domain leaves reset two
+       ``pclk`` edges after ``presetn`` rises, and an access still open then
+       waits until it has and completes after it.
        Status registers read 0 until the next status transfer ends.
 
 Requests that meet

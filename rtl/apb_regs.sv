@@ -82,14 +82,15 @@ module apb_regs #(
   logic access;
   logic hold;
   logic respond;
+  logic response_ready;
 
   assign access = apb_psel && apb_penable;
   assign hold = apb_pwrite && is_config && transfer_busy;
-  assign respond = access && !apb_pready && !hold;
+  assign respond = access && !response_ready && !hold;
 
   logic write;
 
-  assign write = access && apb_pready && apb_pwrite && !apb_pslverr;
+  assign write = access && response_ready && apb_pwrite && !apb_pslverr;
   assign config_write = write && is_config;
   assign apply_write = write && is_ctrl && apb_pwdata[0];
 
@@ -253,17 +254,21 @@ module apb_regs #(
   // budgets leave no time for a path from the inputs to the outputs.
   always_ff @(posedge pclk) begin
     if (rst) begin
-      apb_pready <= 1'b0;
+      response_ready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else if (respond) begin
-      apb_pready <= 1'b1;
+      response_ready <= 1'b1;
       apb_pslverr <= error;
       apb_prdata <= (apb_pwrite || error) ? '0 : read_word;
     end else begin
-      apb_pready <= 1'b0;
+      response_ready <= 1'b0;
       apb_pslverr <= 1'b0;
     end
   end
+
+  // The reset asserts with presetn, so a response is withdrawn before the
+  // next edge and never completes an access during the reset.
+  assign apb_pready = response_ready && !rst;
 
 endmodule

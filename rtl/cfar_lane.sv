@@ -3,6 +3,7 @@ module cfar_lane #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      port_rst,
   input  logic                      scan_en,
 
   input  logic [15:0]               map_tdata,
@@ -31,6 +32,7 @@ module cfar_lane #(
   map_skid u_map_skid (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .config_valid(config_valid),
     .reopen(reopen),
     .map_tdata(map_tdata),

@@ -2,7 +2,8 @@ module core_reset (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic port_rst
 );
 
   logic synced_rst;
@@ -33,5 +34,11 @@ module core_reset (
   end
 
   assign rst = test_mode ? !rst_n : stretched_rst;
+
+  // port handshakes
+  // The ports take the synchronizer's reset, which asserts with the pin, so
+  // map_tready and det_tvalid fall before the first edge of the reset. The
+  // stretched reset reaches the logic one edge later.
+  assign port_rst = synced_rst;
 
 endmodule

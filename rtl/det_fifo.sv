@@ -1,6 +1,7 @@
 module det_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   input  logic        push,
   input  logic [63:0] push_data,
@@ -92,7 +93,7 @@ module det_fifo (
   logic        held_after;
   logic        room_after;
 
-  assign pop = head_valid && det_tready;
+  assign pop = det_tvalid && det_tready;
   assign move = data_held && !(next_valid && !pop);
   assign held_after = read_pending || (data_held && !move);
   assign room_after = !((next_valid && !pop) || (move && ((head_valid && !pop) || next_valid)));
@@ -130,7 +131,7 @@ module det_fifo (
 
   assign stored = stage_valid || count != '0 || read_pending || data_held || head_valid;
 
-  assign det_tvalid = head_valid;
+  assign det_tvalid = head_valid && !port_rst;
   assign det_tdata = head_data;
   assign det_tid = head_data[62:61];
   assign det_tlast = head_data[63];

@@ -1,6 +1,7 @@
 module map_skid (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        config_valid,
   input  logic        reopen,
 
@@ -24,6 +25,7 @@ module map_skid (
   logic             port_closed;
   logic             port_closed_next;
   logic             port_first;
+  logic             port_ready;
   logic             transfer;
 
   assign transfer = map_tvalid & map_tready;
@@ -75,14 +77,16 @@ module map_skid (
     if (rst) begin
       port_closed <= 1'b0;
       port_first <= 1'b1;
-      map_tready <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
       port_closed <= port_closed_next;
       if (transfer) begin
         port_first <= map_tlast;
       end
-      map_tready <= config_valid & !port_closed_next & (count_next != 2'd2);
+      port_ready <= config_valid & !port_closed_next & (count_next != 2'd2);
     end
   end
+
+  assign map_tready = port_ready & !port_rst;
 
 endmodule

@@ -35,13 +35,15 @@ module saluda_cfar #(
 
   // resets
   logic rst;
+  logic port_rst;
   logic apb_rst;
 
   core_reset u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst(rst)
+    .rst(rst),
+    .port_rst(port_rst)
   );
 
   reset_sync u_apb_reset (
@@ -130,6 +132,7 @@ module saluda_cfar #(
     cfar_lane #(.LANE(lane)) u_lane (
       .clk(clk),
       .rst(rst),
+      .port_rst(port_rst),
       .scan_en(scan_en),
       .map_tdata(map_tdata[16*lane +: 16]),
       .map_tvalid(map_tvalid[lane]),
@@ -146,7 +149,7 @@ module saluda_cfar #(
   end
 
   // status transfer
-  saluda_pkg::lane_status_t [LANES-1:0] status_holding;
+  saluda_pkg::status_word_t [LANES-1:0] status_holding;
   logic                                 status_request;
   logic                                 status_acknowledge;
 
@@ -199,6 +202,7 @@ module saluda_cfar #(
   det_fifo u_det_fifo (
     .clk(fifo_clk),
     .rst(rst),
+    .port_rst(port_rst),
     .push(push),
     .push_data(push_data),
     .full(fifo_full),

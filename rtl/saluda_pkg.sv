@@ -44,4 +44,11 @@ package saluda_pkg;
     logic [15:0] maps;
   } lane_status_t;
 
+  // status word as it crosses to pclk, with a flag for flagged maps ended
+  // since the last word
+  typedef struct packed {
+    logic error_event;
+    lane_status_t counts;
+  } status_word_t;
+
 endpackage

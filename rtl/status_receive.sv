@@ -7,7 +7,7 @@ module status_receive #(
 
   input  logic                                  request,
   output logic                                  acknowledge,
-  input  saluda_pkg::lane_status_t [LANES-1:0]  holding,
+  input  saluda_pkg::status_word_t [LANES-1:0]  holding,
 
   output saluda_pkg::lane_status_t [LANES-1:0]  lane_status,
   output logic [LANES-1:0]                      error_seen
@@ -51,7 +51,7 @@ module status_receive #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      error_seen[lane] = capture && loaded && holding[lane].errors != '0 && holding[lane].errors != lane_status[lane].errors;
+      error_seen[lane] = capture && loaded && holding[lane].error_event;
     end
   end
 
@@ -71,7 +71,9 @@ module status_receive #(
     if (rst) begin
       lane_status <= '0;
     end else begin
-      lane_status <= holding;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_status[lane] <= holding[lane].counts;
+      end
     end
   end
 

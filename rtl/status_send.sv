@@ -9,7 +9,7 @@ module status_send #(
 
   output logic                                  request,
   input  logic                                  acknowledge,
-  output saluda_pkg::lane_status_t [LANES-1:0]  holding
+  output saluda_pkg::status_word_t [LANES-1:0]  holding
 );
 
   logic acknowledge_synced;
@@ -52,6 +52,37 @@ module status_send #(
     end
   end
 
+  // framing error events
+  // The low bit of ERRORS toggles with every flagged map. A toggle since the
+  // last load goes out as an event bit, because the count alone wraps to 0
+  // after 255 flagged maps.
+  logic [LANES-1:0] error_toggle;
+  logic [LANES-1:0] error_toggle_seen;
+  logic [LANES-1:0] error_new;
+  logic [LANES-1:0] error_pending;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      error_toggle[lane] = lane_status[lane].errors[0];
+    end
+  end
+
+  assign error_new = error_toggle ^ error_toggle_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_toggle_seen <= '0;
+      error_pending <= '0;
+    end else begin
+      error_toggle_seen <= error_toggle;
+      if (load) begin
+        error_pending <= '0;
+      end else begin
+        error_pending <= error_pending | error_new;
+      end
+    end
+  end
+
   // holding register
   // It has no reset and loads only between transfers, because the pclk side
   // may be sampling it when a core reset arrives.
@@ -65,7 +96,10 @@ module status_send #(
   );
 
   always_ff @(posedge holding_clk) begin
-    holding <= lane_status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      holding[lane].error_event <= error_pending[lane] | error_new[lane];
+      holding[lane].counts <= lane_status[lane];
+    end
   end
 
 endmodule

@@ -10,6 +10,7 @@ module saluda_cfar_tb;
   localparam int CORE_RESET_CYCLES = 34;
   localparam int PARTIAL_CYCLES = 60000;
   localparam int IDLE_CYCLES = 20000;
+  localparam int SHORT_BEAM = 900;
   localparam logic [63:0] NO_WORD = '1;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -162,6 +163,12 @@ module saluda_cfar_tb;
   longint      last_accept [LANES] = '{default: 0};
   longint      cells_accepted = 0;
   longint      first_cell_cycle = -1;
+
+  // one-cell maps after the case maps, each ended by map_tlast on cell 0
+  bit          short_maps_on = 1'b0;
+  int          short_left [LANES] = '{default: 0};
+  int          short_sent [LANES] = '{default: 0};
+  int          short_ended [LANES] = '{default: 0};
 
   // checker
   int          expect_map [LANES] = '{default: 0};
@@ -671,6 +678,40 @@ module saluda_cfar_tb;
     end
   endtask
 
+  // the model judges no cell of a map that ends on cell 0, so each short map
+  // gives exactly one flagged end-of-map record with a count of 0
+  task automatic short_map_step(input int n);
+    bit accepted;
+    accepted = map_tvalid[n] && map_tready[n];
+    if (accepted) begin
+      last_accept[n] = cycle;
+      last_activity = cycle;
+      cells_accepted++;
+      short_sent[n]++;
+      short_left[n]--;
+    end
+    if (map_tvalid[n] && !accepted) begin
+      return;
+    end
+
+    // random gaps after each cell keep the lanes out of step
+    gap_state[n] = xorshift(gap_state[n]);
+    if (accepted) begin
+      source_gap[n] = int'(gap_state[n][21:16]);
+    end
+    if (source_gap[n] > 0) begin
+      source_gap[n]--;
+      map_tvalid[n] <= 1'b0;
+    end else if (short_left[n] > 0) begin
+      map_tvalid[n] <= 1'b1;
+      map_tdata[16*n +: 16] <= gap_state[n][15:0];
+      map_tlast[n] <= 1'b1;
+      map_tuser[10*n +: 10] <= 10'(SHORT_BEAM + n);
+    end else begin
+      map_tvalid[n] <= 1'b0;
+    end
+  endtask
+
   task automatic source_step(input int n);
     logic [31:0] noise;
     bit          accepted;
@@ -682,6 +723,11 @@ module saluda_cfar_tb;
         source_map[n]++;
       end
       map_tvalid[n] <= 1'b0;
+      return;
+    end
+
+    if (short_maps_on && !source_active[n] && source_map[n] >= lane_maps[n]) begin
+      short_map_step(n);
       return;
     end
 
@@ -769,6 +815,20 @@ module saluda_cfar_tb;
     lane = int'(det_tid);
     if (lane >= lanes) begin
       fail($sformatf("det: record %h on det_tid %0d", det_tdata, det_tid));
+    end
+    if (expect_map[lane] >= lane_maps[lane] && short_ended[lane] < short_sent[lane]) begin
+      expected = {1'b1, 2'(lane), 10'(SHORT_BEAM + lane), 19'd0, 31'd0, 1'b1};
+      if (det_tdata !== expected || det_tlast !== 1'b1) begin
+        fail($sformatf("det: lane %0d short map %0d\n  expected %h (%s)\n  received %h tlast %0d (%s)", lane,
+                       short_ended[lane], expected, describe(expected), det_tdata, det_tlast, describe(det_tdata)));
+      end
+      records_received[lane]++;
+      short_ended[lane]++;
+      maps_ended[lane]++;
+      errors_ended[lane]++;
+      last_count[lane] = 0;
+      status_shadow[lane] = 1'b1;
+      return;
     end
     if (expect_map[lane] >= lane_maps[lane]) begin
       fail($sformatf("det: lane %0d sent a record after its last expected map: %s", lane, describe(det_tdata)));
@@ -1006,7 +1066,18 @@ module saluda_cfar_tb;
   task automatic assert_core_reset();
     @(posedge clk);
     #(clk_period * 0.37);
+    drop_core_reset();
+  endtask
+
+  // no edge may take a cell or a record once rst_n is low, so both ports
+  // must drop before the next edge
+  task automatic drop_core_reset();
     rst_n = 1'b0;
+    #(clk_period * 0.3);
+    if (map_tready !== '0 || det_tvalid !== 1'b0) begin
+      fail($sformatf("reset: map_tready %b det_tvalid %0d before the first edge after rst_n fell",
+                     map_tready, det_tvalid));
+    end
     poll_register(ADDR_CTRL, CTRL_CORE_RESET, CTRL_CORE_RESET, 20, "core reset");
     core_reset_seen = 1'b1;
   endtask
@@ -1026,6 +1097,8 @@ module saluda_cfar_tb;
       maps_ended[n] = 0;
       errors_ended[n] = 0;
       last_count[n] = 0;
+      short_left[n] = 0;
+      short_ended[n] = short_sent[n];
     end
   endtask
 
@@ -1083,6 +1156,41 @@ module saluda_cfar_tb;
     core_reset_seen = 1'b0;
     poll_register(ADDR_CTRL, 32'hF, CTRL_CORE_VALID, 100, "apply cut off by a core reset");
     check_status_registers();
+  endtask
+
+  // short maps keep cells and records moving on both lanes, and rst_n falls
+  // just after an edge at which a cell and a record are both transferred
+  task automatic reset_in_flight();
+    int edges;
+    short_maps_on = 1'b1;
+    for (int n = 0; n < lanes; n++) begin
+      short_left[n] = 400;
+    end
+    cycle_budget += 40000;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.1);
+      edges++;
+      if (edges > 10000) begin
+        fail($sformatf("bench: no edge with a cell and a record in flight before the core reset (short maps sent %0d %0d, ended %0d %0d)", short_sent[0], short_sent[1], short_ended[0], short_ended[1]));
+      end
+    end while (!((map_tvalid & map_tready) != '0 && det_tvalid && det_tready));
+    $display("core reset after an edge with map_tvalid %b map_tready %b det_tvalid %0d", map_tvalid, map_tready, det_tvalid);
+    #(clk_period * 0.27);
+    drop_core_reset();
+    release_core_reset();
+    core_reset_seen = 1'b0;
+    poll_register(ADDR_CTRL, 32'hF, CTRL_CORE_VALID, 100, "reload after a core reset in flight");
+
+    // maps that ended unseen in the reset may have set FRAME_ERROR
+    for (int n = 0; n < lanes; n++) begin
+      poll_register(ADDR_MAPS + 12'(16 * n), 32'hFFFF_FFFF, '0, 200, "counts after a core reset in flight");
+    end
+    write_register(ADDR_STATUS, 32'((1 << lanes) - 1));
+    expect_register(ADDR_STATUS, '0);
+    check_status_registers();
+    short_maps_on = 1'b0;
   endtask
 
   // a short core reset between maps clears the counts, keeps STATUS and reloads the registers by itself.
@@ -1267,6 +1375,60 @@ module saluda_cfar_tb;
     pulse_apb_reset();
     check_status_registers();
     read_all_registers();
+    apb_reset_during_response();
+    check_status_registers();
+  endtask
+
+  // presetn falls just after the edge that raised apb_pready, so the read
+  // stays open through the reset and completes after it
+  task automatic apb_reset_during_response();
+    logic [31:0] value;
+    fork
+      apb_access(1'b0, ADDR_K, '0, value, 40);
+    join_none
+    do begin
+      @(posedge pclk);
+      #0.1;
+    end while (apb_pready !== 1'b1);
+    presetn = 1'b0;
+    #0.5;
+    if (apb_pready !== 1'b0) begin
+      fail("reset: apb_pready is high before the first pclk edge after presetn fell");
+    end
+    repeat (6) @(posedge pclk);
+    release_apb_reset();
+  endtask
+
+  // lane 0 ends one-cell maps until ERRORS reads 255. the next flagged map
+  // wraps it to 0 and must still set FRAME_ERROR.
+  task automatic wait_short_maps();
+    bit done;
+    do begin
+      pause();
+      done = 1'b1;
+      for (int n = 0; n < lanes; n++) begin
+        if (short_left[n] != 0 || short_ended[n] != short_sent[n]) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done);
+  endtask
+
+  task automatic run_error_wrap();
+    check_status_registers();
+    short_maps_on = 1'b1;
+    short_left[0] = 255 - errors_ended[0] % 256;
+    cycle_budget += 100 * short_left[0];
+    wait_short_maps();
+    check_status_registers();
+    clear_frame_errors(status_shadow);
+
+    short_left[0] = 1;
+    wait_short_maps();
+    poll_register(ADDR_ERRORS, 32'hFF, '0, 50, "ERRORS after 256 flagged maps");
+    poll_register(ADDR_STATUS, 32'h1, 32'h1, 50, "flagged map that wraps ERRORS to 0");
+    check_status_registers();
+    short_maps_on = 1'b0;
   endtask
 
   // the first map that ends flagged sets its lane's STATUS bit, and a write of one clears it
@@ -1401,11 +1563,15 @@ module saluda_cfar_tb;
       end else begin
         wait_all_done();
         if (test_name == "reset_core") begin
+          reset_in_flight();
           reset_during_transfer();
           pulse_idle_core_reset();
         end
         if (test_name == "reset_apb") begin
           run_test_mode();
+        end
+        if (test_name == "framing") begin
+          run_error_wrap();
         end
         final_checks();
       end
