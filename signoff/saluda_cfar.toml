@@ -71,3 +71,34 @@ output_ns = [0.0, 0.4]
 module = "lane_control"
 text = ["default: state <= STREAM"]
 reason = "the sequencer has five states in a 3-bit code, and no input leads to the other three"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_request.request", "u_config_copy.acknowledge", "u_config_copy.config_valid", "u_core_reset.stretched_rst", "u_status_send.request", "u_status_receive.acknowledge"]
+gated_by = ["u_core_reset.stretched_rst"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, the lanes' configuration-valid flag and the core reset state, each through a two-flop synchronizer; the core reset clears the clk-side synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.registers"]
+to = ["u_config_copy.core_config"]
+reason = "the configuration registers are copied into the clk domain only after the synchronized request, and the APB side changes them only after the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_send.holding"]
+to = ["u_status_receive.lane_status", "u_apb_regs.frame_error"]
+reason = "the status holding register loads only between transfers and is read in the pclk domain after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asynchronous APB reset, asserted at once and released through the reset synchronizer"
