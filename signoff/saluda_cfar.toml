@@ -67,6 +67,11 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the two low address bits are ignored"
+
 [[coverage.exclude]]
 module = "lane_control"
 text = ["default: state <= STREAM"]
