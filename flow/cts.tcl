@@ -73,9 +73,33 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# Each macro clock pin gets a copy of its register's leaf buffer, fed from the same
-# branch and placed at the pin. Hung on the leaf net itself, the macro and its wire
-# slowed that leaf to about 80 ps of slew.
+# root at the pin
+# The tree builder puts the root buffer at the middle of the sinks, 84 um from the south
+# clk pin, so the pin's modelled x4 driver took 44 ps on that wire and handed the root an
+# input slew of 90 ps. Every buffer on a clock pin's own net is moved beside the pin.
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        $inst setLocation $x $y
+        puts "cts: [$inst getName] moved beside pin [$bterm getName]"
+      }
+    }
+  }
+}
+
+# Each macro clock pin gets a copy of the buffer one level above its register's leaf
+# buffer, fed from the same net and placed at the pin. Hung on the leaf net itself, the
+# macro and its wire slowed that leaf to about 80 ps of slew. The level above is used
+# because the halos fill the channel beside each band's western SRAM, so its buffer lands
+# past the eastern SRAM and the 24 um wire into the pin costs most of a stage. A clock
+# gate is never skipped.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_count 0
 foreach entry $macro_clocks {
@@ -87,6 +111,11 @@ foreach entry $macro_clocks {
   }
   set leaf_buffer [[[$nearest getNet] getFirstOutput] getInst]
   set branch [[$leaf_buffer findITerm A] getNet]
+  set branch_driver [$branch getFirstOutput]
+  if {$branch_driver ne "NULL" && [regexp {^BUF} [[[$branch_driver getInst] getMaster] getName]]} {
+    set leaf_buffer [$branch_driver getInst]
+    set branch [[$leaf_buffer findITerm A] getNet]
+  }
   set name clkbuf_macro_$macro_buffer_count
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
   set leaf_net [odb::dbNet_create $block clknet_macro_$macro_buffer_count]
@@ -169,7 +198,8 @@ while {[llength $clock_nets] > 0} {
 puts "cts: $trunk_count trunk nets on clock_trunk"
 
 # insertion delay and skew
-# A macro clock pin's arrival is taken from the setup checks at the macro's inputs.
+# A macro clock pin's arrival is taken from the hold checks at the macro's inputs, whose
+# capture clock carries the late derate as report_clock_latency does.
 set channel [open $report_dir/4_cts_clock.txt w]
 foreach scene {ss ff} {
   sta::redirect_string_begin
@@ -189,7 +219,7 @@ foreach scene {ss ff} {
   foreach name $macro_names {
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set arrivals {}
-    foreach path_end [find_timing_paths -to $inputs -path_delay max -scenes $scene -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -to $inputs -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_full_name [get_property $path_end endpoint_clock_pin]]
       set arrival [expr {1e12 * [$path_end target_clk_delay]}]
       if {![dict exists $arrivals $pin] || [dict get $arrivals $pin] < $arrival} {
