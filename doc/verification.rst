@@ -69,26 +69,26 @@ registers and a refused ``K``) and the reset value of every register.
      - every cell detected, ``det_tready`` low for thousands of cycles
      - ``map_tready`` falls and no cell is accepted while stalled
    * - ``framing``
-     - early, missing and first-cell ``map_tlast``
-     - error flags, ``ERRORS``, ``MAPS``, sticky ``FRAME_ERROR`` and its clear
+     - early, missing and first-cell ``map_tlast``, then one-cell flagged maps on lane 0 until ``ERRORS`` wraps
+     - error flags, ``ERRORS``, ``MAPS``, sticky ``FRAME_ERROR`` and its clear, ``FRAME_ERROR`` set by the map that wraps ``ERRORS`` to 0
    * - ``reset_core``
-     - ``rst_n`` alone in mid-map, while a lane finishes a map, with APPLY during the reset, and cutting an apply off
-     - outputs fall, the records before the reset are a prefix, ``CORE_RESET``, writes do not wait, ``DIRTY`` keeps the lanes closed, an access in the first cycle after the reset
+     - ``rst_n`` alone in mid-map, while a lane finishes a map, 0.37 ns after an edge that accepts a cell and takes a record, with APPLY during the reset, and cutting an apply off
+     - ``map_tready`` and ``det_tvalid`` low before the first edge of every reset, the records before the reset are a prefix, ``CORE_RESET``, writes do not wait, ``DIRTY`` keeps the lanes closed, an access in the first cycle after the reset
    * - ``reset_apb``
-     - ``presetn`` alone, twice, during maps; then ``test_mode`` with the reset pins
-     - maps complete, registers back to their defaults, status refilled, an access in the first cycle after the reset
+     - ``presetn`` alone, twice, during maps, once 0.1 ns after the edge that raised ``apb_pready``; then ``test_mode`` with the reset pins
+     - ``apb_pready`` low before the next ``pclk`` edge and the access completed after the reset, maps complete, registers back to their defaults, status refilled, an access in the first cycle after the reset
 
-The runs take about 30 s together on the RTL. ``workload`` measures 263,199
+The runs take about 40 s together on the RTL. ``workload`` measures 263,199
 cycles from cell 0 to the end-of-map record against the bound of 263,300.
 
 Coverage and mutants
 --------------------
 
-All runs together cover 591 of 591 lines and 253 of 253 branches. One branch
+All runs together cover 607 of 607 lines and 257 of 257 branches. One branch
 is excluded: the ``default`` arm of the lane sequencer, whose 3-bit state has
 five codes that inputs can reach.
 
-The mutant check catches 27 of 30 mutants over all modules and 18 of 20 in
+The mutant check catches 28 of 30 mutants over all modules and 18 of 20 in
 control logic. The survivors of that draw, and why no test at the ports
 catches them:
 
@@ -97,8 +97,6 @@ catches them:
 
    * - Mutant
      - Why it survives
-   * - test-mode bypass of the core reset synchronizer
-     - In test mode the core reset comes straight from the pin, so this synchronizer only feeds the 32-cycle stretch; the difference shows only if ``test_mode`` falls within 32 cycles of ``rst_n`` rising, which the specification leaves open.
    * - reset term of the FIFO clock-gate enable
      - The gate is open whenever the FIFO holds a record, so with the term removed only the pointers and the round-robin position of an empty FIFO stay unreset, and the specification leaves both free. It differs only from an unknown power-on state, and the mutant runs start from all ones.
    * - a bit of a leading ranker's value compare
