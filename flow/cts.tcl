@@ -94,6 +94,78 @@ foreach clock [all_clocks] {
   }
 }
 
+# leaf buffers at their registers
+# Branch points of the tree can fall on an SRAM, and legalizing moved such leaf buffers
+# to the macro's far edge, up to 80 um from their registers, and some clusters straddle
+# a macro. Both gave 85 to 105 ps of clock slew at TT. The tree builder's dummy loads
+# (clkload*) count as registers here. A leaf buffer whose registers
+# spread over more than leaf_span_limit is split in two along the longer side, and every
+# leaf buffer goes to the middle of its own registers before repair.
+set dbu [$block getDbUnitsPerMicron]
+set span_limit [expr {round($leaf_span_limit * $dbu)}]
+set leaf_moves 0
+set leaf_splits 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]] && ![string match clkload* [$load getName]]} {
+      set sinks {}
+      break
+    }
+    lassign [$load getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups [list $sinks]
+  if {$width + $height > $span_limit && [llength $sinks] > 1} {
+    set axis [expr {$width > $height ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set groups [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+    set input_net [[$inst findITerm A] getNet]
+    set name [$inst getName]_split
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    set clone_net [odb::dbNet_create $block [$output getName]_split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    foreach sink [lindex $groups 1] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setPlacementStatus PLACED
+    incr leaf_splits
+  }
+  foreach group $groups buffer [list $inst [expr {[llength $groups] > 1 ? $clone : ""}]] {
+    if {$buffer eq ""} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    incr leaf_moves
+  }
+}
+puts "cts: $leaf_splits leaf buffers split, $leaf_moves placed at their registers"
+
 # Each macro clock pin gets a copy of the buffer one level above its register's leaf
 # buffer, fed from the same net and placed at the pin. Hung on the leaf net itself, the
 # macro and its wire slowed that leaf to about 80 ps of slew. The level above is used

@@ -4,6 +4,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_cluster_size 40
 set clock_cluster_diameter 45
+set leaf_span_limit 50.0
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
 # the technology allows double-width wires on M4 and M5 only as plain rectangles
