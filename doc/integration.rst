@@ -16,15 +16,15 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 115.45 x 182.79 um
+     - 118.04 x 186.84 um
    * - core
-     - 112.21 x 179.55 um, 1.62 um from the die edge
+     - 114.80 x 183.60 um, 1.62 um from the die edge
    * - pin layers
      - M4 on the west and east edges, M5 on the south edge
    * - west edge
-     - ``map_`` pins of each lane beside its band (lane 0 at y 109 to 137 um, lane 1 at y 36 to 65 um)
+     - ``map_`` pins of each lane beside its band (lane 0 at y 111.0 to 113.7 um, lane 1 at y 63.7 to 66.3 um)
    * - east edge
-     - ``det_`` pins at y 107 to 132 um, beside the detection FIFO
+     - ``det_`` pins at y 109.5 to 116.0 um, beside the detection FIFO
    * - south edge
      - ``apb_``, ``clk`` (near the middle), ``pclk``, ``rst_n``, ``presetn``, ``scan_``, ``test_mode``
 
