@@ -167,29 +167,29 @@ dict for {name net} $stale_nets {
 }
 puts "eco wires: removed from [dict size $stale_nets] nets"
 
-global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/[file tail $output]_congestion.rpt
 
 # route
 set_thread_count $route_thread_count
 detailed_route \
-  -output_drc $report_dir/5_3_eco_drc.rpt \
+  -output_drc $report_dir/[file tail $output]_drc.rpt \
   -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 5 \
   -verbose 1
 set_thread_count $thread_count
 
 set route_violations 0
-set channel [open $report_dir/5_3_eco_drc.rpt]
+set channel [open $report_dir/[file tail $output]_drc.rpt]
 foreach line [split [read $channel] "\n"] {
   if {[string match "*violation type*" $line]} {
     incr route_violations
   }
 }
 close $channel
-set antenna_nets [check_antennas -report_file $report_dir/5_3_antennas.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/[file tail $output]_antennas.rpt]
 puts "eco route: $route_violations violations, $antenna_nets antenna nets"
 
-utl::teeFileBegin $report_dir/5_3_eco.rpt
+utl::teeFileBegin $report_dir/[file tail $output].rpt
 report_design_area
 utl::teeFileEnd
 

@@ -12,7 +12,7 @@ ROUTE_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 final: gds
@@ -22,13 +22,15 @@ $(eval $(call stamp,grt,$(SETTINGS_GRT) flow/grt.tcl $(BUILD)/4_cts.odb))
 $(eval $(call stamp,route,$(SETTINGS_DRT) flow/drt.tcl $(BUILD)/5_1_grt.odb))
 SETTINGS_ECO := $(SETTINGS_DRT) flow/settings/eco.tcl
 $(eval $(call stamp,eco,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_2_route.odb))
-$(eval $(call stamp,finish,$(SETTINGS_FINISH) flow/finish.tcl $(BUILD)/5_3_eco.odb))
+$(eval $(call stamp,eco2,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_3_eco.odb))
+$(eval $(call stamp,finish,$(SETTINGS_FINISH) flow/finish.tcl $(BUILD)/5_4_eco.odb))
 $(eval $(call stamp,gds,flow/gds.py $(BUILD)/6_final.def))
 $(STAMPS)/cts.md5: $(BUILD)/3_place.odb
 $(STAMPS)/grt.md5: $(BUILD)/4_cts.odb
 $(STAMPS)/route.md5: $(BUILD)/5_1_grt.odb
 $(STAMPS)/eco.md5: $(BUILD)/5_2_route.odb
-$(STAMPS)/finish.md5: $(BUILD)/5_3_eco.odb
+$(STAMPS)/eco2.md5: $(BUILD)/5_3_eco.odb
+$(STAMPS)/finish.md5: $(BUILD)/5_4_eco.odb
 $(STAMPS)/gds.md5: $(BUILD)/6_final.odb
 
 # stage timing is also read at each corner in a session of its own, as sign-off reads it
@@ -61,7 +63,8 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.md5
 	@grep -E 'Number of violations' $(ROUTE_LOGS)/5_2_route.log | tail -n 1
 
 # A routed database that meets timing passes through unchanged. Otherwise the
-# repaired nets are routed again on the router's own thread count.
+# repaired nets are routed again on the router's own thread count. A second
+# round takes what the new wires of the first still miss.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS)
 	INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
@@ -69,10 +72,17 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
 	  || { rm -f $@; tail -n 30 $(ROUTE_LOGS)/5_3_eco.log; exit 1; }
 	@grep -E '^eco ' $(ROUTE_LOGS)/5_3_eco.log
 
+$(BUILD)/5_4_eco.odb: $(STAMPS)/eco2.md5
+	@mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS)
+	INPUT_DB=$(BUILD)/5_3_eco.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
+	  $(ROUTE_OPENROAD) flow/eco.tcl > $(ROUTE_LOGS)/5_4_eco.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(ROUTE_LOGS)/5_4_eco.log; exit 1; }
+	@grep -E '^eco ' $(ROUTE_LOGS)/5_4_eco.log
+
 # the picture is drawn by the gui without a display
 $(BUILD)/6_final.odb: $(STAMPS)/finish.md5
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS)
-	INPUT_DB=$(BUILD)/5_3_eco.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
+	INPUT_DB=$(BUILD)/5_4_eco.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
 	  QT_QPA_PLATFORM=offscreen $(ROUTE_OPENROAD) flow/finish.tcl > $(ROUTE_LOGS)/6_final.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(ROUTE_LOGS)/6_final.log; exit 1; }
 	@grep -E '^final ' $(ROUTE_LOGS)/6_final.log
