@@ -1,15 +1,17 @@
 Saluda-CFAR design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding was worked as a concrete failing case
-and fixed in the plan. A second reading of the plan against the requirements
-added the cases D1 to D4. After the implementation changed the plan (two
-lanes, rankers in arrival order, a nine-stage threshold, the reset stretch,
-the FIFO grid), the changed plan was reviewed again by a reviewer who had
-only the requirements and the changed plan, which gave P1 to P8. The last
-column names the testbench run or flow report that covers each case; a case
-marked open is not fixed in this version.
+The plan was reviewed before design work from the requirements and the plan
+alone. Each finding was worked as a concrete failing case and fixed in the
+plan. A second reading of the plan against the requirements added the cases
+D1 to D4. After the implementation changed the plan (two lanes, rankers in
+arrival order, a nine-stage threshold, the reset stretch, the FIFO grid), the
+changed plan was reviewed again from the requirements and the changed plan
+only, which gave P1 to P8. The reset gating of the port handshakes, the error
+event bit, the clock-tree and grid changes and the new outline were reviewed
+the same way, which gave Q1 to Q9. The last column names the testbench run
+or flow report that covers each case; a case marked open is not fixed in
+this version.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +120,7 @@ marked open is not fixed in this version.
    * - P5
      - After 255 flagged maps the 256th wraps ``ERRORS`` to 0, and a zero count never sets ``FRAME_ERROR``.
      - low
-     - The status word carries an event bit per lane, set when the low bit of ``ERRORS`` has toggled since the last word was loaded, and every word with the bit set sets ``FRAME_ERROR``.
+     - The status word carries an event bit per lane, set when the low bit of ``ERRORS`` has changed in any cycle since the last word was loaded, and every word with the bit set sets ``FRAME_ERROR``.
      - bench ``framing`` (one-cell maps bring ``ERRORS`` to 255, then the 256th flagged map must set ``FRAME_ERROR``)
    * - P6
      - A long APB reset freezes the status transfer, so the first transfer after it carries counts from before the reset.
@@ -135,3 +137,48 @@ marked open is not fixed in this version.
      - low
      - Already handled: the APB outputs are flops. The specification states it.
      - synthesis timing report (+1,955 ps on that path)
+   * - Q1
+     - The plan fed each SRAM clock pin from the buffer above "the nearest register's" leaf buffer. If that register sat behind another clock gate (a leading ranker beside the SRAMs), the SRAM would be clocked only while that gate is open, and line-buffer reads and writes would be lost.
+     - high as written
+     - Already handled in the flow: the nearest register is taken only among the registers on the SRAM pin's own clock net, and the walk up the tree never passes a clock gate. The plan now says so.
+     - gate-level bench of the sign-off run on the routed block (every run passes); ``flow/cts.tcl``
+   * - Q2
+     - If the event bit compared the low bit of ``ERRORS`` only at loads, two flagged maps between two loads would cancel and ``FRAME_ERROR`` would stay clear.
+     - high as written in the review request
+     - Not a fault of the specification, which sets the bit when at least one flagged map ended since the last load. The design catches every change of the low bit in the cycle it happens and holds it until the next load.
+     - bench ``framing``
+   * - Q3
+     - A core reset clears ``ERRORS``; if the event bit compared the new count with the held word, a reset after an odd count would set ``FRAME_ERROR`` with no flagged map.
+     - medium as written in the review request
+     - Not a fault: the comparison is made in the ``clk`` domain against the previous cycle's count, and the core reset clears both together.
+     - bench ``reset_core`` (status after the reset)
+   * - Q4
+     - The collision row of ``FRAME_ERROR`` still spoke of a lane ending a map in the same ``pclk`` cycle as the software clear, but the bit is now set by the status transfer that carries the event, up to about 60 ns later.
+     - medium
+     - The specification now states the collision between the clear and that status transfer, and the delay from the end-of-map record.
+     - not covered: the transfer time cannot be aligned from the ports
+   * - Q5
+     - ``rst_n`` falling within the delay from the pin through the synchronizer's clear and one gate before an edge lets the transfer at that edge complete in the master's view, while the block drops it.
+     - low
+     - The specification now states that window. Its width is not measured, because static timing does not follow the clear arc.
+     - open: no figure for the window
+   * - Q6
+     - A reset edge inside the setup window of a status load could load a mixture of old and new counts.
+     - low
+     - Not a fault: the status logic takes the stretched core reset, a flop on ``clk``; only the port gating uses the asynchronously asserted reset.
+     - crossings check of the sign-off run
+   * - Q7
+     - The order of an APB write held open through both resets against the automatic configuration transfer at the release of ``presetn`` is not stated, and ``map_tready`` and ``CORE_VALID`` differ between the two orders.
+     - low
+     - Open.
+     - open
+   * - Q8
+     - The plan's outline figures were rounded off the site and row grid.
+     - low
+     - The plan now gives the core and die to the site grid from the floorplan (114.804 x 183.600 um core).
+     - floorplan log
+   * - Q9
+     - The plan gave 0.018 um for the stack pads on M3 to M7; only the M3 pad is that narrow.
+     - low
+     - Corrected in the plan.
+     - run record "Thinner power via stacks"

@@ -16,9 +16,9 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 118.04 x 186.84 um
+     - 118.044 x 186.840 um
    * - core
-     - 114.80 x 183.60 um, 1.62 um from the die edge
+     - 114.804 x 183.600 um, 1.62 um from the die edge
    * - pin layers
      - M4 on the west and east edges, M5 on the south edge
    * - west edge

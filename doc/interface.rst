@@ -65,7 +65,7 @@ Each lane ``n`` owns bits ``[16n+15:16n]`` of ``map_tdata``, bit ``n`` of
      - in, out
      - LANES
      - ``clk``
-     - AXI4-Stream handshake; ``map_tready`` is driven by a flop
+     - AXI4-Stream handshake; ``map_tready`` is driven by a flop and forced low by the synchronized reset
    * - ``map_tlast``
      - in
      - LANES
@@ -85,7 +85,7 @@ Each lane ``n`` owns bits ``[16n+15:16n]`` of ``map_tdata``, bit ``n`` of
      - out, in
      - 1
      - ``clk``
-     - AXI4-Stream handshake; ``det_tvalid``, ``det_tdata``, ``det_tid`` and ``det_tlast`` are driven by flops
+     - AXI4-Stream handshake; ``det_tvalid``, ``det_tdata``, ``det_tid`` and ``det_tlast`` are driven by flops, and ``det_tvalid`` is forced low by the synchronized reset
    * - ``det_tid``
      - out
      - 2
@@ -115,7 +115,7 @@ Each lane ``n`` owns bits ``[16n+15:16n]`` of ``map_tdata``, bit ``n`` of
      - out
      - 1
      - ``pclk``
-     - transfer end and error, driven by flops
+     - transfer end and error, driven by flops; ``apb_pready`` is forced low by the synchronized reset
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -461,7 +461,11 @@ Resets
      - Lanes, packer, detection FIFO and the core configuration are cleared.
        ``map_tready`` and ``det_tvalid`` fall as soon as ``rst_n`` falls,
        before the next edge of ``clk``, so no cell or record is transferred
-       after the reset has asserted. The records in flight are lost. After
+       after the reset has asserted. The fall follows ``rst_n`` after the
+       delay of the synchronizer's clear and one gate, so a reset that falls
+       within that delay of an edge can still let the transfer at that edge
+       complete on the master's side while the block drops it. The records
+       in flight are lost. After
        the reset the core has no valid configuration, so ``map_tready`` stays
        low until a transfer has delivered one. The next cell accepted is cell 0 of a map.
      - Registers keep their values. ``CORE_RESET`` reads 1 while the core is
@@ -488,8 +492,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A lane ends a map with the framing flag in the same ``pclk`` cycle in which software writes 1 to that lane's ``FRAME_ERROR``
-     - The bit stays set; setting wins.
+   * - A status transfer whose event bit is set for a lane arrives in the same ``pclk`` cycle in which software writes 1 to that lane's ``FRAME_ERROR``
+     - The bit stays set; setting wins. A map that ends flagged sets the bit with the next status transfer, within about 60 ns of its end-of-map record.
    * - A configuration write while a transfer is in progress
      - The write waits until the transfer ends, then completes. The core holds the values from before the write.
    * - ``APPLY`` written while a transfer is in progress

@@ -177,8 +177,9 @@ Insertion delay is at most 350 ps on both clocks, counting the gates. The
 far lane's flops and SRAM clock pins are budgeted at 320 ps, and the SRAM
 clock pins are sinks of the lane trees: each is taken off its net while the
 tree is built, so that the builder does not give the macros a tree of their
-own, and then gets a copy of the buffer one level above the nearest
-register's leaf buffer, placed at the pin. Every leaf buffer is placed at the
+own, and then gets a copy of the buffer one level above the leaf buffer of
+the nearest register on the SRAM's own clock net, placed at the pin. The walk
+up the tree never passes a clock gate. Every leaf buffer is placed at the
 middle of its registers, and a leaf whose registers spread over more than
 50 um is split in two, because branch points that fall on an SRAM are
 otherwise legalized to its far edge. Clock nets route on M4 to M7, and the
@@ -200,7 +201,7 @@ Floorplan
    * - Region
      - Place
    * - lanes 0 and 1
-     - horizontal bands from north to south, 74.8 um high
+     - horizontal bands from north to south, 74.79 um high
    * - line-buffer SRAMs
      - west end of their band, pins facing east (MY), with a channel of at least 4 um between the pair
    * - input skid buffers
@@ -217,7 +218,8 @@ Floorplan
 Signals route on M1 to M7. Power uses M1 and M2 followpins and M9 straps
 joined by via stacks of one cut column, with M8 straps over the macros, and
 nothing on M3 to M7 but the stacks. The single column keeps each stack's M3
-to M7 pads 0.018 um across, so that signal wires pass between the stacks. M8 runs parallel to the M2 rails, so an M8 strap across the
+pad 0.018 um across and the pads above it at their layer's minimum width, so
+that signal wires pass between the stacks. M8 runs parallel to the M2 rails, so an M8 strap across the
 rows would block the other net's stacks; over the macros there are no rails.
 The SRAM supply pins on M4 are reached by stacks from the straps. Static drop
 is held to 2% per rail at the SS corner, counting 3 mW per SRAM macro.
@@ -228,11 +230,12 @@ Sizes
 The core is sized from the synthesized standard-cell area after the scan
 swap (8,339 um2 at commit cbd8035) and the macros (four line buffers of
 16.72 x 42.0 um and the FIFO of 8.36 x 28.0 um, 3,043 um2) at 54%
-utilization: 21,078 um2. At a height of 1.6 times the width this gives a
-core of 114.80 x 183.60 um, on the 0.054 um site and 0.27 um row grid, and a
-die of 118.04 x 186.84 um with a 1.62 um margin for the pins. A south strip
-of 34.0 um holds the register file and the synchronizers, and each of the
-two lane bands is 74.8 um high, enough for a 42 um SRAM pair and a strip of
+utilization: 21,078 um2. At a height of 1.6 times the width, on the 0.054 um
+site and 0.27 um row grid, this gives a core of 114.804 x 183.600 um (2,126
+sites by 680 rows) and a die of 118.044 x 186.840 um with a 1.62 um margin
+for the pins. A south strip of 34.02 um (126 rows) holds the register file
+and the synchronizers, and each of the two lane bands is 74.79 um (277 rows)
+high, enough for a 42 um SRAM pair and a strip of
 rows beside it. The two SRAMs of a band sit 4.02 um apart.
 
 Lane count
