@@ -98,3 +98,13 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - not run
      - 11,728
      - ``006_stack_columns.rst``
+   * - routing experiment: one cut column, trunk rule on M6/M7
+     - cf46ad7 RTL, flow of 50c6bd0
+     - final database, GDS, full sign-off run
+     - +29.5 (FF +256.0)
+     - 0
+     - -1.1 (FF -2.4)
+     - 0
+     - 0 after 5 iterations
+     - 11,747
+     - ``007_routing_converges.rst``
