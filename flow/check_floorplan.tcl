@@ -40,6 +40,12 @@ lassign $utilization_band low high
 item utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% of the core, band %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 
+# aspect ratio
+set aspect [expr {[um [$core dy]] / [um [$core dx]]}]
+item "aspect ratio" [expr {abs($aspect - $height_to_width) <= 0.01 * $height_to_width}] \
+  [format "core %.3f x %.3f um, height %.3f of the width, %.2f within 1%%" \
+    [um [$core dx]] [um [$core dy]] $aspect $height_to_width]
+
 # macros
 set macros {}
 set line_buffers {}
