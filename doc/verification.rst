@@ -115,12 +115,20 @@ maps with random gaps and pops against a direct computation) and the shared
 logic (registers, transfers, resets and the FIFO). They run with
 ``make -C tests/unit``.
 
-Not yet run
+Netlists
+--------
+
+On the final database of the sign-off run (RTL of commit cbd8035, flow of
+commit b7bb9a7), every bench run passes on the synthesized and on the final
+netlist from three random starts and from all ones, the scan shift
+simulation shifts each of the eight chains through its length, and the
+four-state simulation finds every control output known after reset, with
+``scan_out`` low.
+
+Not covered
 -----------
 
-Gate-level simulation, the scan shift simulation through every chain, and the
-four-state simulation of control outputs after reset wait for the routed
-netlist. The same-cycle meeting of a framing-error update and a software
-clear of ``FRAME_ERROR`` cannot be aligned from the ports, because the update
-time comes from the status handshake between the clocks; the register file
-gives the set priority by construction.
+The same-cycle meeting of a status transfer that sets ``FRAME_ERROR`` and a
+software clear of that bit cannot be aligned from the ports, because the
+transfer time comes from the status handshake between the clocks; the
+register file gives the set priority by construction.

@@ -74,6 +74,8 @@ foreach {setup hold} [worst_slacks] {
 }
 if {!$needs_repair} {
   file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  # the copy keeps the input's date, which make would take as out of date
+  file mtime $::env(OUTPUT_DB) [clock seconds]
   puts "eco pass: timing met at both corners, input written unchanged"
   exit
 }

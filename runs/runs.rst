@@ -108,3 +108,23 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 0 after 5 iterations
      - 11,747
      - ``007_routing_converges.rst``
+   * - reset-gated RTL, first tree, one ECO round
+     - cbd8035 RTL, flow of 2ee1f2f
+     - final database, GDS, full sign-off run
+     - +45.6 (FF +272.1)
+     - 0
+     - +6.9 (FF -0.4)
+     - 0
+     - 0 after 5 iterations
+     - 11,882
+     - ``008_clock_leaves_and_eco.rst``
+   * - final: leaf fix, ECO at 10 ps
+     - cbd8035 RTL, flow of b7bb9a7
+     - final database, GDS, SIGNOFF PASS
+     - +40.5 (FF +270.8)
+     - 0
+     - +12.1 (FF +1.5)
+     - 0
+     - 0 after 5 iterations
+     - 11,907
+     - ``008_clock_leaves_and_eco.rst``

@@ -7,57 +7,66 @@ rows at one cell per cycle of a 1.0 GHz clock, and the block sends every
 detection as a 64-bit record on one AXI4-Stream port. An APB register file on
 a separate 200 MHz clock holds the rank, weights, scale and masks.
 
-<img src="runs/place.png" width="220" alt="placed layout: two lane bands with their SRAM pairs at the west, the FIFO macro at the east">
+<img src="runs/final.png" width="220" alt="routed layout: two lane bands with their SRAM pairs at the west, the FIFO macro at the east">
 
-The block is **not signed off**. At full size it meets setup and hold at SS
-and FF through the clock tree and global route; detailed routing does not
-yet converge (3,688 violations after three iterations), so there is no GDS
-and no full sign-off run.
+The block **passes sign-off** against the specification's locked limits:
+`signoff run` on the final database gave SIGNOFF PASS (28 checks passed,
+none pending), and the project's own checks (scan shift, four-state, clock
+insertion, power ratios, cells, floorplan) pass on the same database. It is
+built with two lanes and five SRAM macros where the requirements name three
+lanes and seven macros, so a frame carries about 340 beam maps in place of
+512; that and the cell count stay open in `signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit cbd8035. The outline from the final
+run is a core of 114.804 x 183.600 um and a die of 118.044 x 186.840 um,
+starting at 53.7% utilization after placement (56% with the tree, repair and
+ECO buffers).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/` at the commits given there: the
-function figures from commit 6aa95e7 and the layout figures from commit
-6a55e15, except where a row names another.
+The function figures come from the RTL of commit cbd8035, the layout figures
+from the final run of the flow at commit b7bb9a7 on that RTL
+(`runs/008_clock_leaves_and_eco.rst`), except where a row names another.
 
 | Target (the specification's) | Result | From |
 | --- | --- | --- |
 | map time at most 263,300 cycles | 263,199 cycles | testbench `workload` |
-| 1.0 GHz, setup uncertainty 30 ps, 5% derates, SS | +15.5 ps worst setup slack at global route (+67.3 ps at placement) | `runs/004_clock_tree_and_global_route.rst` |
-| hold met at SS and at FF, 8 ps uncertainty | +18.4 ps at SS, +9.8 ps at FF, at global route | `runs/004_clock_tree_and_global_route.rst` |
-| input 450 ps, output 400 ps, APB 2.5 ns | constrained; no unconstrained endpoint | placement timing report |
-| clock insertion at most 350 ps | **355.1 ps** at SS at one SRAM clock pin (flops from 262.9 ps), skew 92.3 ps; `pclk` 218.8 ps | clock tree report, `runs/004_clock_tree_and_global_route.rst` |
-| rectangle 1.6:1 at 54% utilization | core 112.21 x 179.55 um, 54.2% | floorplan check |
-| pins: maps west, detections east, APB and clocks south | met, 22 of 22 floorplan items | floorplan check |
-| signals on M1 to M7, power on M8 and M9 | met; M8 straps lie only over the macros | floorplan check |
-| static drop within 2% per rail | 1.09% VDD, 1.18% VSS (flow estimate, vectorless) | placement, commit 4db6ea5, `runs/003_power_grid.rst` |
-| SLVT at most 25% of cells | 0 of 57,410 | `flow/check_cells.tcl` at placement |
-| at least 90% of flops behind clock gates | 8,335 of 8,514 (97.9%) | `flow/check_cells.tcl` at placement |
-| idle power at most 15%, partial load at most 45% of full load | 7.6% and 42.3%, ideal clock, before the tree | `make power-ratios` at placement |
-| full scan, eight chains | 7 chains of 1,151 to 1,152 flops on `clk`, 441 on `pclk`; every chain shifts its length | `make scan-shift` at placement, commit 6a55e15 |
-| no control output unknown after reset | every control output known; `scan_out` low | `make x-check` at placement, commit 6a55e15 |
-| about 48,000 cells | 60,159 cells at two lanes | synthesis, `runs/001_first_synthesis.rst` |
-| testbench, coverage, mutants | 12 runs pass; 100% lines and branches; 27 of 30 and 18 of 20 mutants caught | `signoff --only bench,coverage,mutants` |
+| 1.0 GHz, setup uncertainty 30 ps, 5% derates, SS and FF | +40.5 ps worst setup slack at SS, every mode and corner met | sign-off `slack` |
+| hold met at SS and at FF, 8 ps uncertainty | +1.5 ps worst (FF), after the ECO stage | sign-off `slack` |
+| input 450 ps, output 400 ps, APB 2.5 ns | met; nothing unconstrained | sign-off `sdc`, `constrained`, `slack` |
+| clock insertion at most 350 ps, SRAM clock pins included | `clk` 232.6 to 335.6 ps at SS (skew 103.1 ps), `pclk` 153.2 to 201.6 ps | `make check_clock` (extracted) |
+| clock slew and port skew | 52.2 ps worst clock slew at TT (at most 60); port skew 18.3 ps | sign-off `clocks` |
+| rectangle 1.6:1 at 54% utilization | core 114.804 x 183.600 um (1.599:1), 53.7% after placement | `make check_floorplan` |
+| pins: maps west, detections east, APB and clocks south | met, 23 of 23 floorplan items | `make check_floorplan` |
+| signals on M1 to M7, power on M8 and M9 | met; M8 straps lie only over the macros | sign-off `routing`, `make check_floorplan` |
+| static drop within 2% per rail | 1.26% VDD, 1.19% VSS at 47.4 mW (SS) | sign-off `ir` |
+| SLVT at most 25% of cells | 0 of 64,029 | `flow/check_cells.tcl` on the final database |
+| at least 90% of flops behind clock gates | 8,337 of 8,520 (97.9%) | `flow/check_cells.tcl` on the final database |
+| idle power at most 15%, partial load at most 45% of full load | 9.6% and 39.7% of 32.6 mW (standard cells and macros, SS, extracted) | `make power-ratios` on the final database |
+| full scan, eight chains | 7 chains of 1,152 to 1,153 flops on `clk`, 441 on `pclk`; every chain shifts its length | `make scan-shift` on the final netlist |
+| no control output unknown after reset | every control output known; `scan_out` low | `make x-check` on the final netlist |
+| DRC, LVS, equivalence | pass (no class of DRC marker beyond a stock block's) | sign-off `drc`, `lvs`, `equiv`, `rtl` |
+| three lanes, about 48,000 cells | **two lanes**, 61,603 cells (56,409 without buffers and ties) | synthesis, `signoff/pending` |
+| testbench, coverage, mutants | 12 runs pass on the RTL and on both netlists; 100% lines and branches; 28 of 30 and 18 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 
 Two lanes were chosen after the first synthesis because they lie nearest the
-specified cell count (three lanes came to 84,458 cells). A frame then holds
-about 340 beam maps in place of 512.
+specified cell count (three lanes came to 84,458 cells).
 
 ## Closed and open
 
-Closed: the specification, the reference model and its cases, the RTL, the
-testbench (every run passes on the RTL), coverage and mutant bars, synthesis,
-constraints for `func` and `shift`, floorplan, power grid, scan insertion,
-placement, clock tree and global route with timing met at both corners.
+Closed: the specification, the reference model and its cases, the RTL (frozen
+at cbd8035), the testbench, coverage and mutant bars, synthesis, constraints
+for `func` and `shift`, floorplan, power grid, scan, placement, clock tree,
+global and detailed routing, the ECO stage, fill, GDS, the full sign-off run
+(SIGNOFF PASS) and every project check on the final database. `runs/signoff.csv`
+holds the figures of that run, as written by `signoff run --record`.
 
-Open: detailed routing, which leaves shorts on M3 and rect-only violations on
-M4 and M5 (`runs/005_detailed_route.rst`), and so the GDS and the full
-sign-off run. Listed in `signoff/pending`: the clock insertion delay, 5 ps
-over its cap; the power ratios, static drop, scan shift and four-state
-checks repeated on the routed block with its clock tree; outputs that stay
-high until the first edge after a reset asserts (review finding P4) and the
-framing flag missed when the error count wraps (P5); the cell count, about
-25% over the customer's figure. The mutants that survive are explained in
+Open: the lane count and cell count above; review finding Q7 (the order of an
+APB write held through both resets against the automatic configuration
+transfer is not stated) and the width of the reset window of Q5, both in
+`doc/design_review.rst`; the hand-off views have been built from the final
+database but the project has no check of them beyond reading them back
+(`doc/integration.rst`). The mutants that survive are explained in
 `doc/verification.rst`.
 
 ## Use
@@ -74,10 +83,12 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/saluda_cfar.toml --only lock,design,bench,coverage,mutants`
 beside the flow through placement, then `signoff run --early` on the placed
 database and the floorplan and cell checks; on a clean checkout of commit
-8702b70 it took 18 minutes on 8 threads. `make signoff` rebuilds everything to GDS and runs the
-full sign-off and the project's own checks (scan shift, four-state, power
-ratios, cells). Stage targets: `make synth`, `floorplan`, `pdn`, `place`,
-`cts`, `grt`, `route`, `final`; `make cases` regenerates `tests/cases` from
+c228613 it passed in 25 minutes while other runs shared the machine. `make
+signoff` rebuilds everything to GDS and runs the full sign-off and the
+project's own checks (scan shift, four-state, power ratios, clock insertion,
+cells, floorplan); the final run took about three hours. Stage targets:
+`make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`,
+`final`, and `make views` for the LEF, Liberty, netlist, SPEF and SDC views; `make cases` regenerates `tests/cases` from
 the reference model, `make model-check` checks the model, and `make -C
 tests/unit` runs the unit benches.
 
