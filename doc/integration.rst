@@ -126,11 +126,8 @@ the register clock pin nearest the mean clock arrival at both corners. That
 pin lies inside the block, and the files therefore apply to the block's own
 netlist and parasitics.
 
-The views have not yet been built from the final database. They were built
-from the globally routed database (``5_1_grt.odb``) in its place. A database without detailed
-routes has its parasitics estimated from the global routes
-(``estimate_parasitics -global_routing``) instead of extracted. On that
-database the views gave the following.
+The views of the final database (RTL of commit cbd8035, flow of commit
+b7bb9a7) were written from extracted parasitics and read back as follows.
 
 .. list-table::
    :header-rows: 1
@@ -141,18 +138,18 @@ database the views gave the following.
    * - pins of the Liberty view (the netlist's 230 ports, VDD and VSS)
      - 232
      - 232
-   * - clock to output, 104 outputs
-     - 459 to 660 ps
-     - 260 to 362 ps
-   * - ``clk`` insertion delay
-     - 230 to 327 ps
-     - 149 to 207 ps
+   * - clock to output, 104 outputs, over the tables' loads and slews
+     - 453 to 828 ps
+     - 255 to 463 ps
+   * - ``clk`` insertion delay, rising edge
+     - 233.1 to 305.2 ps
+     - 155.5 to 213.2 ps
 
 Every clock-to-output and clock tree table is larger at SS than at FF, and
-every setup and hold window is wider. The LEF has the same 232 pins, its
-size is that of the die (117.342 x 185.76 um), and it reads into OpenROAD
-and KLayout without errors or warnings. The extraction was also run on a
-database taken after two detailed-routing iterations, with routing faults
-still open. It gave the same pins and arcs, with clock to output of 456 to
-647 ps at SS and 259 to 355 ps at FF. Every figure that rests on the two
-SRAM macros uses their typical-only views and is an estimate.
+every setup and hold window is wider. The insertion delays are lower than
+those of the sign-off check because the views leave out the input driver and
+the derates. The LEF has the same 232 pins and the die's size (118.044 x
+186.84 um). ``scan_en``, ``test_mode`` and ``apb_paddr[1:0]`` have no arcs
+and ``scan_out`` no clock-to-output arc, as stated above. Every figure that
+rests on the two SRAM macros uses their typical-only views and is an
+estimate. Nothing beyond this reading checks the views.

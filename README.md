@@ -64,9 +64,11 @@ holds the figures of that run, as written by `signoff run --record`.
 Open: the lane count and cell count above; review finding Q7 (the order of an
 APB write held through both resets against the automatic configuration
 transfer is not stated) and the width of the reset window of Q5, both in
-`doc/design_review.rst`; the hand-off views have been built from the final
-database but the project has no check of them beyond reading them back
-(`doc/integration.rst`). The mutants that survive are explained in
+`doc/design_review.rst`; the hand-off views of the final database are
+checked only by reading them back (`doc/integration.rst`), and `make signoff`
+has not been run as one command on a clean checkout: the final run was made
+stage by stage, with the sign-off run and the own checks started by hand on
+its database. The mutants that survive are explained in
 `doc/verification.rst`.
 
 ## Use
