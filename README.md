@@ -45,7 +45,7 @@ from the final run of the flow at commit b7bb9a7 on that RTL
 | idle power at most 15%, partial load at most 45% of full load | 9.6% and 39.7% of 32.6 mW (standard cells and macros, SS, extracted) | `make power-ratios` on the final database |
 | full scan, eight chains | 7 chains of 1,152 to 1,153 flops on `clk`, 441 on `pclk`; every chain shifts its length | `make scan-shift` on the final netlist |
 | no control output unknown after reset | every control output known; `scan_out` low | `make x-check` on the final netlist |
-| DRC, LVS, equivalence | pass (no class of DRC marker beyond a stock block's) | sign-off `drc`, `lvs`, `equiv`, `rtl` |
+| DRC, LVS, equivalence | pass; the DRC deck ran on 46 of the die's 228 windows, with no class of marker beyond a stock block's | sign-off `drc`, `lvs`, `equiv`, `rtl` |
 | three lanes, about 48,000 cells | **two lanes**, 61,603 cells (56,409 without buffers and ties) | synthesis, `signoff/pending` |
 | testbench, coverage, mutants | 12 runs pass on the RTL and on both netlists; 100% lines and branches; 28 of 30 and 18 of 20 mutants caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 
