@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/saluda_cfar.toml --only lock,design,bench,coverage,mutants`
 beside the flow through placement, then `signoff run --early` on the placed
 database and the floorplan and cell checks; on a clean checkout of commit
-c228613 it passed in 25 minutes while other runs shared the machine. `make
+003ebd1 it passed in 24 minutes while other runs shared the machine. `make
 signoff` rebuilds everything to GDS and runs the full sign-off and the
 project's own checks (scan shift, four-state, power ratios, clock insertion,
 cells, floorplan); the final run took about three hours. Stage targets:
