@@ -18,7 +18,7 @@ all: final views
 # and the project's own checks on the final database
 signoff: final
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j 8 --record --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k scan-shift x-check power-ratios check_clock check_floorplan \
 	  GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb || status=1; \
 	INPUT_DB=$(BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \

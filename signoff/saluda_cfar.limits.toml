@@ -56,3 +56,8 @@ macro_mw.fakeregfile_64x64 = 3.0
 [[goal]]
 figure = "bench_map_cycles"
 max = 263300
+
+# frozen outline: die of 118.044 x 186.840 um at 54% starting utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 22060
