@@ -37,6 +37,41 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# stages from the port to one sink, with each driver's place and arrival
+proc report_branch {sink clock_name} {
+  set pin [get_pins $sink]
+  set stages {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      lappend stages [list "port [get_full_name [get_ports -of_objects $net]]" "" "" ""]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set arrival [get_property $driver arrival_max_rise]
+    lappend stages [list [get_full_name $cell] [[$inst getMaster] getName] \
+      [format "(%.1f, %.1f)" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] [format "%.1f" $arrival]]
+    set pin ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set clocks [lmap item [get_property $input clocks] {get_name $item}]
+      if {$clock_name in $clocks} {
+        set pin $input
+        break
+      }
+    }
+    if {$pin eq ""} {
+      break
+    }
+  }
+  puts "     branch to the latest sink, from the port:"
+  foreach stage [lreverse $stages] {
+    puts [format "       %-12s %-28s %-22s %s" [lindex $stage 3] [lindex $stage 1] [lindex $stage 2] [lindex $stage 0]]
+  }
+}
+
 # arrivals of the rising edge, by clock
 set misses 0
 foreach clock [all_clocks] {
@@ -85,6 +120,7 @@ foreach clock [all_clocks] {
     $verdict $corner $name $count $early $late $insertion_limit [expr {$late - $early}]]
   puts "     earliest $early_pin"
   puts "     latest   $late_pin"
+  report_branch $late_pin $name
 }
 puts "parasitics: $parasitics"
 if {$misses} {
