@@ -464,7 +464,13 @@ Resets
        after the reset has asserted. The fall follows ``rst_n`` after the
        delay of the synchronizer's clear and one gate, so a reset that falls
        within that delay of an edge can still let the transfer at that edge
-       complete on the master's side while the block drops it. The records
+       complete on the master's side while the block drops it. On the final
+       layout (``make reset-window``, extracted) that delay is 229 to 362 ps
+       at the slow corner and 124 to 202 ps at the fast corner, and the port
+       flops take the clock 264 to 311 ps and 169 to 202 ps after the
+       ``clk`` pin. With the master clocked at the port flops, as the port
+       budgets assume, the window opens at most 98 ps (slow) and 33 ps
+       (fast) before the edge at the ``clk`` pin. The records
        in flight are lost. After
        the reset the core has no valid configuration, so ``map_tready`` stays
        low until a transfer has delivered one. The next cell accepted is cell 0 of a map.
@@ -483,6 +489,50 @@ Resets
        ``pclk`` edges after ``presetn`` rises, and an access still open then
        waits until it has and completes after it.
        Status registers read 0 until the next status transfer ends.
+
+Release of both resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+After both resets the core has no valid configuration and ``DIRTY`` is low,
+so the register file starts a transfer of the reset values by itself once it
+sees the core out of reset, and ``map_tready`` rises when that transfer has
+delivered them.
+
+The order of the two releases is decided at one ``pclk`` edge, the first one
+at which ``presetn`` is high. At that edge the first stage of the ``presetn``
+synchronizer and the first stage of the synchronizer of the core's reset state
+both sample their inputs, so the register file leaves reset two edges later
+with the core state as it stood at the deciding edge. The core leaves reset at
+the 34th ``clk`` edge after ``rst_n`` rises. The order matters only to a
+configuration write held open through both resets (``apb_psel`` and
+``apb_penable`` high before the register file leaves reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core at the deciding edge
+     - Order
+     - Outcome at the ports
+   * - out of reset
+     - transfer, then write
+     - The write waits with ``apb_pready`` low until the transfer has ended, about five ``pclk`` cycles, and ``map_tready`` rises while it waits. The core holds the reset values. When the write completes, ``CTRL`` reads ``CORE_VALID`` and ``DIRTY`` set, and the written value reaches the core with the next apply.
+   * - in reset
+     - write, then no transfer
+     - The write completes with its one wait state after the register file leaves reset, without waiting for a transfer, and sets ``DIRTY``, so no transfer starts when the core leaves reset. ``CTRL`` reads ``DIRTY`` set and ``CORE_VALID`` clear, and ``map_tready`` stays low until software writes ``APPLY``, after which the core holds the registers with the written value.
+
+The order therefore does not follow the pins alone. A ``presetn`` that rises
+up to one ``pclk`` cycle before the core leaves reset still lets the transfer
+go first, as long as the core leaves reset before the deciding edge. When the
+core leaves reset within the setup and hold window of that edge, either order
+can occur. Writing ``APPLY`` after the held write has completed gives the
+same state in both orders: ``CORE_VALID`` set, ``DIRTY`` clear and the written
+registers in the core.
+
+A held read, or a held write to ``STATUS`` or ``CTRL``, never waits for a
+transfer, so the order does not change what the access returns. A held write
+of ``APPLY`` gives two transfers when the core is out of reset at the
+deciding edge and one otherwise, and both end with ``CORE_VALID`` set and
+the reset values in the core.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -26,6 +26,20 @@ for every map, the configuration, the generator seed and noise of its cells
 share one configuration, because the configuration is global, and the
 generator refuses a multi-map case in which a late apply would go unseen.
 
+The model also gives the order of a configuration write held open through
+both resets against the automatic transfer of the reset values, from the
+times at which ``rst_n`` and ``presetn`` rise (section Release of both resets
+of the interface specification). For the ``reset_apb`` case the generator
+writes ``tests/cases/reset_apb_releases.hex`` beside the maps, one entry per
+release with the held write, both release times, the order and the expected
+``CTRL``. Each release is followed by one map per lane under the
+configuration that the core then holds, and the generator refuses a release
+whose maps would report the same under either order. The releases run at
+the end of ``reset_apb``, because the bench has the twelve runs that the
+sign-off command allows. With cases from a model that has the other order,
+``reset_apb`` fails at the first release ("map_tready 11 as the held write of
+K ended, the model has the write first").
+
 Testbench
 ---------
 
@@ -75,11 +89,12 @@ registers and a refused ``K``) and the reset value of every register.
      - ``rst_n`` alone in mid-map, while a lane finishes a map, 0.37 ns after an edge that accepts a cell and takes a record, with APPLY during the reset, and cutting an apply off
      - ``map_tready`` and ``det_tvalid`` low before the first edge of every reset, the records before the reset are a prefix, ``CORE_RESET``, writes do not wait, ``DIRTY`` keeps the lanes closed, an access in the first cycle after the reset
    * - ``reset_apb``
-     - ``presetn`` alone, twice, during maps, once 0.1 ns after the edge that raised ``apb_pready``; then ``test_mode`` with the reset pins
-     - ``apb_pready`` low before the next ``pclk`` edge and the access completed after the reset, maps complete, registers back to their defaults, status refilled, an access in the first cycle after the reset
+     - ``presetn`` alone, twice, during maps, once 0.1 ns after the edge that raised ``apb_pready``; then ``test_mode`` with the reset pins; then both resets four times with a configuration write held open through them, released with ``rst_n`` well before ``presetn``, ``presetn`` well before ``rst_n``, and twice with the core leaving reset 0.8 ns before and 0.2 ns after the ``pclk`` edge that decides the order
+     - ``apb_pready`` low before the next ``pclk`` edge and the access completed after the reset, maps complete, registers back to their defaults, status refilled, an access in the first cycle after the reset; after each release of both resets, the order that the model gives: ``map_tready`` as the held write ends, ``CTRL`` once the core is out of reset, the lanes closed until an apply where the write goes first, and a three-row map per lane under the configuration that the core then holds
 
-The runs take about 40 s together on the RTL. ``workload`` measures 263,199
-cycles from cell 0 to the end-of-map record against the bound of 263,300.
+The runs took 45 s together on the RTL in the sign-off bench check after the
+releases were added to ``reset_apb``. ``workload`` measures 263,199 cycles
+from cell 0 to the end-of-map record against the bound of 263,300.
 
 Coverage and mutants
 --------------------

@@ -1,5 +1,5 @@
 CASE_NAMES := workload edges rank weights masks backpressure framing reset_core reset_apb apply
-CASE_FILES := $(CASE_NAMES:%=tests/cases/%.hex)
+CASE_FILES := $(CASE_NAMES:%=tests/cases/%.hex) tests/cases/reset_apb_releases.hex
 
 $(eval $(call stamp,cases,model/saluda_model.py model/gen_cases.py))
 

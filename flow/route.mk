@@ -109,3 +109,17 @@ check_clock: $(CLOCK_DB)
 	    $(ROUTE_OPENROAD) flow/check_clock.tcl > $(ROUTE_LOGS)/check_clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(ok|MISS|     |parasitics|check_clock)' $(ROUTE_LOGS)/check_clock_$$corner.log; \
 	done; exit $$status
+
+# rst_n through the core reset synchronizer's clear to the handshake ports, at both corners
+# The database is not a prerequisite, so that a copy taken from another run is never rebuilt.
+RESET_DB ?= $(BUILD)/6_final.odb
+RESET_SPEF ?= $(BUILD)/6_final.spef
+.PHONY: reset-window
+reset-window:
+	@mkdir -p $(ROUTE_LOGS)
+	@for corner in ss ff; do \
+	  RESET_CORNER=$$corner INPUT_DB=$(RESET_DB) SPEF=$(RESET_SPEF) SDC=$(ROUTE_SDC) \
+	    $(ROUTE_OPENROAD) flow/reset_window.tcl > $(ROUTE_LOGS)/reset_window_$$corner.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_LOGS)/reset_window_$$corner.log; exit 1; }; \
+	  sed -n '/^corner/,/^reset_window/p' $(ROUTE_LOGS)/reset_window_$$corner.log; \
+	done

@@ -1,9 +1,11 @@
 """Bit-exact reference model of a Saluda-CFAR lane, one map at a time.
 
-It follows "Saluda-CFAR interface", sections Maps, Detection and Records.
+It follows "Saluda-CFAR interface", sections Maps, Detection and Records, and
+for the release of both resets, sections Configuration transfer and Resets.
 """
 
-from dataclasses import dataclass
+import math
+from dataclasses import dataclass, replace
 
 import numpy as np
 from numpy.lib.stride_tricks import sliding_window_view
@@ -152,3 +154,66 @@ def map_records(lane, beam, config, cells, last):
     ]
     records.append(end_record(lane, beam, len(rows), last != LAST_CELL))
     return records
+
+
+# release of both resets
+
+CORE_RESET_CYCLES = 34
+
+CTRL_APPLY = 0x1
+CTRL_DIRTY = 0x2
+CTRL_CORE_RESET = 0x4
+CTRL_CORE_VALID = 0x8
+
+REGISTER_FIELDS = {0x008: "k", 0x00C: "alpha", 0x010: "beta", 0x014: "scale", 0x018: "range_lo", 0x01C: "range_hi"}
+FIELD_BITS = {"k": 5, "alpha": 8, "beta": 8, "scale": 12, "range_lo": 10, "range_hi": 10}
+
+
+@dataclass(frozen=True)
+class ReleaseOutcome:
+    transfer_first: bool
+    ctrl: int
+    core_config: Config
+    registers: Config
+
+
+def edge_after(time, first_edge, period):
+    """First rising edge strictly after time."""
+    return first_edge + (math.floor((time - first_edge) / period) + 1) * period
+
+
+def written_registers(address, data):
+    """Registers after reset with one configuration write; the mask words take all 32 bits."""
+    if 0x020 <= address <= 0x03C:
+        word = (address - 0x020) // 4
+        mask = ALL_ROWS & ~(0xFFFFFFFF << (32 * word))
+        return replace(Config(), doppler_mask=mask | ((data & 0xFFFFFFFF) << (32 * word)))
+    name = REGISTER_FIELDS[address]
+    return replace(Config(), **{name: data & ((1 << FIELD_BITS[name]) - 1)})
+
+
+def release_both_resets(address, data, rst_n_rise, presetn_rise, clk_edge, clk_period, pclk_edge, pclk_period,
+                        margin):
+    """A configuration write held open while both resets are released.
+
+    Times are in ns on one time axis, and clk_edge and pclk_edge are any rising
+    edge of each clock. The core leaves reset at the 34th clk edge after rst_n
+    rises. The register file leaves reset two pclk edges after presetn rises,
+    and its view of the core state at that moment was sampled at the first of
+    those edges. A core already out of reset then takes the automatic transfer
+    of the reset values first, and the write waits for it. Otherwise the write
+    completes first, sets DIRTY and so stops the automatic transfer.
+
+    ctrl is CTRL once the core is out of reset, and core_config the
+    configuration of the next map, after an apply where the lanes stay closed.
+    """
+    core_free = edge_after(rst_n_rise, clk_edge, clk_period) + (CORE_RESET_CYCLES - 1) * clk_period
+    sample = edge_after(presetn_rise, pclk_edge, pclk_period)
+    if abs(core_free - sample) < margin:
+        raise ValueError(f"the core leaves reset {core_free - sample:+.3f} ns from the pclk edge that decides the "
+                         "order, where either order can occur")
+
+    registers = written_registers(address, data)
+    if core_free < sample:
+        return ReleaseOutcome(True, CTRL_CORE_VALID | CTRL_DIRTY, Config(), registers)
+    return ReleaseOutcome(False, CTRL_DIRTY, registers, registers)

@@ -11,6 +11,8 @@ module saluda_cfar_tb;
   localparam int PARTIAL_CYCLES = 60000;
   localparam int IDLE_CYCLES = 20000;
   localparam int SHORT_BEAM = 900;
+  localparam int RELEASE_WORDS = 6;
+  localparam int MAX_RELEASES = 8;
   localparam logic [63:0] NO_WORD = '1;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -136,6 +138,8 @@ module saluda_cfar_tb;
   int          phase_count = 0;
   int          phase_block [MAX_MAPS] = '{default: 0};
   bit [15:0]   target_value [int unsigned];
+  logic [63:0] release_words [1 + RELEASE_WORDS * MAX_RELEASES];
+  int          release_count = 0;
 
   // sequencing between the run and the clocked processes
   int          phase_ready = -1;
@@ -1225,6 +1229,143 @@ module saluda_cfar_tb;
     end
   endtask
 
+  // both resets released around a held configuration write
+
+  task automatic load_releases(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("release file %s is missing", path));
+    end
+    $fclose(handle);
+    for (int i = 0; i < $size(release_words); i++) begin
+      release_words[i] = NO_WORD;
+    end
+    $readmemh(path, release_words);
+    release_count = int'(release_words[0]);
+    if (release_words[0] == NO_WORD || release_count < 1 || release_count > MAX_RELEASES
+        || release_words[RELEASE_WORDS * release_count] == NO_WORD) begin
+      fail($sformatf("release file %s: %0d releases", path, release_words[0]));
+    end
+    if (release_count >= phase_count) begin
+      fail($sformatf("release file %s: %0d releases for %0d phases", path, release_count, phase_count));
+    end
+  endtask
+
+  task automatic wait_phase_done(input int phase);
+    bit done;
+    do begin
+      pause();
+      done = 1'b1;
+      for (int n = 0; n < lanes; n++) begin
+        if (lane_maps[n] > phase && expect_map[n] <= phase) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done);
+  endtask
+
+  // The release times count from a pclk edge, with clk edges 0.2 ns after
+  // each ns of it. The model's outcome decides whether the write waits for the
+  // transfer of the reset values, with map_tready already high, or completes
+  // first and keeps the lanes closed until an apply.
+  task automatic release_both_resets(input int index);
+    int          base;
+    int          phase;
+    logic [11:0] address;
+    logic [31:0] data;
+    realtime     rst_n_rise;
+    realtime     presetn_rise;
+    bit          transfer_first;
+    logic [31:0] ctrl_expected;
+    logic [31:0] unused;
+    bit          write_done;
+    logic [LANES-1:0] ready_at_end;
+    string       order;
+
+    base = 1 + RELEASE_WORDS * index;
+    phase = phase_count - release_count + index;
+    address = release_words[base][11:0];
+    data = release_words[base + 1][31:0];
+    rst_n_rise = real'(release_words[base + 2]) / 1000.0;
+    presetn_rise = real'(release_words[base + 3]) / 1000.0;
+    transfer_first = release_words[base + 4][0];
+    ctrl_expected = release_words[base + 5][31:0];
+
+    @(posedge pclk);
+    #1.1;
+    presetn = 1'b0;
+    rst_n = 1'b0;
+    core_reset_seen = 1'b1;
+    for (int n = 0; n < lanes; n++) begin
+      maps_ended[n] = 0;
+      errors_ended[n] = 0;
+      last_count[n] = 0;
+    end
+    repeat (3) @(posedge pclk);
+
+    write_done = 1'b0;
+    fork
+      begin
+        apb_access(1'b1, address, data, unused, 400);
+        write_done = 1'b1;
+      end
+    join_none
+    wait (apb_penable === 1'b1);
+    @(posedge pclk);
+    fork
+      begin
+        #(rst_n_rise);
+        rst_n = 1'b1;
+      end
+      begin
+        #(presetn_rise);
+        presetn = 1'b1;
+        reset_register_model();
+      end
+    join_none
+
+    do begin
+      @(negedge pclk);
+    end while (apb_pready !== 1'b1);
+    ready_at_end = map_tready;
+    wait (write_done);
+    order = transfer_first ? "transfer" : "write";
+    $display("release %0d: %s first, map_tready %b as the held write of %s ended", index, order, ready_at_end,
+             register_name(address));
+    if (ready_at_end !== (transfer_first ? '1 : '0)) begin
+      fail($sformatf("release %0d: map_tready %b as the held write of %s ended, the model has the %s first", index,
+                     ready_at_end, register_name(address), order));
+    end
+
+    if (!transfer_first) begin
+      lanes_closed = 1'b1;
+    end
+    poll_register(ADDR_CTRL, CTRL_CORE_RESET, '0, 100, "end of both resets");
+    core_reset_seen = 1'b0;
+    #(500 * clk_period);
+    expect_register(ADDR_CTRL, ctrl_expected);
+    if (!transfer_first) begin
+      lanes_closed = 1'b0;
+      apply_configuration();
+    end
+    phase_ready = phase;
+    wait_phase_done(phase);
+    check_status_registers();
+  endtask
+
+  task automatic run_releases();
+    if (clk_period != 1.0) begin
+      fail($sformatf("releases: the release times are for a 1 ns clk, not %0.3f ns", clk_period));
+    end
+    for (int index = 0; index < release_count; index++) begin
+      release_both_resets(index);
+    end
+    if (dirty_shadow) begin
+      apply_configuration();
+    end
+  endtask
+
   // run sequences
 
   // the run polls every 16 cycles to save simulation time
@@ -1267,7 +1408,7 @@ module saluda_cfar_tb;
       pause();
       done = 1'b1;
       for (int n = 0; n < lanes; n++) begin
-        if (expect_map[n] < lane_maps[n]) begin
+        if (expect_map[n] < lane_maps[n] - release_count) begin
           done = 1'b0;
         end
       end
@@ -1530,6 +1671,9 @@ module saluda_cfar_tb;
     if (case_name != "") begin
       load_case($sformatf("%s/%s.hex", case_dir, case_name));
     end
+    if (test_name == "reset_apb") begin
+      load_releases($sformatf("%s/reset_apb_releases.hex", case_dir));
+    end
 
     power_on();
     if (test_name == "framing") begin
@@ -1543,7 +1687,7 @@ module saluda_cfar_tb;
       program_phase(0);
       apply_configuration();
       phase_ready = 0;
-      for (int j = 1; j < phase_count && test_name != "reset_core"; j++) begin
+      for (int j = 1; j < phase_count - release_count && test_name != "reset_core"; j++) begin
         wait_phase_started(j - 1);
         program_phase(j);
         apply_configuration();
@@ -1569,6 +1713,7 @@ module saluda_cfar_tb;
         end
         if (test_name == "reset_apb") begin
           run_test_mode();
+          run_releases();
         end
         if (test_name == "framing") begin
           run_error_wrap();
