@@ -76,6 +76,7 @@ set report $::env(POWER_REPORT_DIR)/$run.rpt
 set channel [open $report w]
 puts $channel "run $run, database $::env(POWER_DB), parasitics $parasitics"
 puts $channel "window $::env(POWER_FROM_NS) ns to $::env(POWER_TO_NS) ns"
+puts $channel "libraries [join [lmap lib $slow_libs {file tail $lib}] {, }]"
 close $channel
 report_activity_annotation >> $report
 report_power -digits 6 >> $report

@@ -1,5 +1,6 @@
 VIEWS_DB ?= $(BUILD)/6_final.odb
-VIEWS_DIR := $(BUILD)/views
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_DIR := $(BUILD)/handoff
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -22,6 +23,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views.md5
 	VIEWS_STEP=abstract VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(VIEWS_DB) \
 	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(VIEWS_LOGS)/abstract.log; exit 1; }
+	@grep -E '^views ' $(VIEWS_LOGS)/abstract.log
 
 $(VIEWS_DIR)/$(TOP).v: $(STAMPS)/views.md5
 	@mkdir -p $(VIEWS_LOGS)
@@ -42,3 +44,69 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(STAMPS)/views.md5 $(VIEWS_DIR)/$(
 	VIEWS_STEP=constraints VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(VIEWS_DB) SDC=$< OUTPUT_SDC=$@ \
 	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/constraints_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(VIEWS_LOGS)/constraints_$*.log; exit 1; }
+
+# hand-off: the views above, the signed-off GDS and power at SS
+.PHONY: handoff views-commit handoff-check
+handoff: views $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_power_ratios.txt
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The power runs of flow/power.mk are made again in a folder of their own,
+# on the hand-off database and its SS parasitics, so that runs of another
+# database in build/power are never handed off. The sub-make decides what is
+# out of date. A missed power ratio is written down, not taken as a failure.
+HANDOFF_POWER := $(VIEWS_DIR)/power
+HANDOFF_POWER_REPORTS := $(foreach load,full partial idle,$(VIEWS_DIR)/$(TOP)_power_$(load).rpt)
+HANDOFF_RATIOS := $(VIEWS_DIR)/$(TOP)_power_ratios.txt
+
+# the workload run is the full load
+$(HANDOFF_POWER_REPORTS) $(HANDOFF_RATIOS) &: $(VIEWS_DIR)/$(TOP)_ss.spef FORCE
+	$(MAKE) --no-print-directory POWER_DB=$(VIEWS_DB) POWER_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef POWER_DIR=$(HANDOFF_POWER) \
+	  $(POWER_RUNS:%=$(HANDOFF_POWER)/reports/%.rpt)
+	@for pair in workload:full partial:partial idle:idle; do \
+	  report=$(HANDOFF_POWER)/reports/$${pair%:*}.rpt; copy=$(VIEWS_DIR)/$(TOP)_power_$${pair#*:}.rpt; \
+	  cmp -s $$report $$copy || cp $$report $$copy; \
+	done
+	tclsh tests/power/compare_power.tcl $(HANDOFF_POWER_REPORTS) > $(HANDOFF_RATIOS).new; \
+	  if grep -q '^FAIL:' $(HANDOFF_RATIOS).new || ! grep -q '^POWER RATIOS' $(HANDOFF_RATIOS).new; then \
+	    cat $(HANDOFF_RATIOS).new; rm -f $(HANDOFF_RATIOS).new; exit 1; \
+	  fi
+	@mv $(HANDOFF_RATIOS).new $(HANDOFF_RATIOS)
+	@cat $(HANDOFF_RATIOS)
+
+# the committed copies of the LEF and Liberty views, compared by sign-off (rebuilt)
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib
+
+views-commit: $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%)
+	@mkdir -p views
+	cp $^ views/
+
+# every view read back by the tool that integration would use
+READBACK_DIR := $(VIEWS_DIR)/readback
+READBACK_OPENROAD := openroad -exit -no_init -threads 1
+READBACK_STA := sta -no_init -no_splash -exit
+READBACK_ENV = READBACK_DIR=$(READBACK_DIR) READBACK_NETLIST=$(VIEWS_DIR)/$(TOP).v
+
+handoff-check: handoff
+	@mkdir -p $(READBACK_DIR)
+	@status=0; \
+	$(READBACK_ENV) READBACK_STEP=lef READBACK_LEF=$(VIEWS_DIR)/$(TOP).lef \
+	  $(READBACK_OPENROAD) flow/readback.tcl > $(READBACK_DIR)/lef.log 2>&1 || status=1; \
+	grep -E '^(readback|FAIL)' $(READBACK_DIR)/lef.log || status=1; \
+	for corner in ss ff; do \
+	  $(READBACK_ENV) READBACK_STEP=liberty READBACK_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib READBACK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc \
+	    $(READBACK_STA) flow/readback.tcl > $(READBACK_DIR)/liberty_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(readback|FAIL)' $(READBACK_DIR)/liberty_$$corner.log || status=1; \
+	  for mode in func shift; do \
+	    $(READBACK_ENV) READBACK_STEP=design READBACK_CORNER=$$corner READBACK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
+	      READBACK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+	      $(READBACK_STA) flow/readback.tcl > $(READBACK_DIR)/design_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(design|readback|FAIL)' $(READBACK_DIR)/design_$${corner}_$$mode.log || status=1; \
+	  done; \
+	done; \
+	$${PYTHON_EXE:?must name a Python with the klayout module} flow/readback_gds.py $(VIEWS_DIR)/$(TOP).gds \
+	  --top $(TOP) --lef $(VIEWS_DIR)/$(TOP).lef > $(READBACK_DIR)/gds.log 2>&1 || status=1; \
+	cat $(READBACK_DIR)/gds.log; \
+	exit $$status
