@@ -107,3 +107,16 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "asynchronous APB reset, asserted at once and released through the reset synchronizer"
+
+# hand-off views, copied into views/ by make views-commit
+[[rebuilt]]
+committed = "views/saluda_cfar.lef"
+built = "build/saluda_cfar/handoff/saluda_cfar.lef"
+
+[[rebuilt]]
+committed = "views/saluda_cfar_ss.lib"
+built = "build/saluda_cfar/handoff/saluda_cfar_ss.lib"
+
+[[rebuilt]]
+committed = "views/saluda_cfar_ff.lib"
+built = "build/saluda_cfar/handoff/saluda_cfar_ff.lib"
