@@ -454,7 +454,7 @@ if {$step eq "design"} {
 
   # integration reads the constraints on another machine
   foreach line [split $text "\n"] {
-    if {[regexp {/opt/|/usr/|/home/|/tmp/|/var/|/work/|build/|FLOW_HOME|PLATFORM_DIR|platforms/} $line]} {
+    if {[regexp {(^|[\s\{\["])/[A-Za-z_]|build/|FLOW_HOME|PLATFORM_DIR|platforms/} $line]} {
       lappend failures "the constraints name a path of the build machine: $line"
     }
   }
