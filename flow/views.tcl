@@ -206,5 +206,28 @@ if {$step eq "constraints"} {
 
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
+
+  # OpenSTA passes no clock edge through a clock gate whose test enable is held
+  # at 1, so shift with scan_en held high would leave every gated flop untimed.
+  # The shift view leaves scan_en free instead, which times both of its values,
+  # and gives it the chain inputs' budget in both domains. Sign-off never times
+  # scan_en, so its hold against the late sinks of the tree is not repaired: the
+  # view asks the top to hold it 20 ps past the edge at the mean arrival.
+  set shift [expr {[file rootname [file tail $::env(SDC)]] eq "shift"}]
+  if {$shift} {
+    set scan_enable [get_ports scan_en]
+    set scan_enable_hold 20
+    unset_case_analysis $scan_enable
+    set_input_delay {*}$clk_outside -max $clk_scan $scan_enable
+    set_input_delay {*}$clk_outside -min $scan_enable_hold $scan_enable
+    set_input_delay {*}$pclk_outside -max $pclk_scan -add_delay $scan_enable
+    set_input_delay {*}$pclk_outside -min $scan_enable_hold -add_delay $scan_enable
+  }
   write_sdc -no_timestamp $::env(OUTPUT_SDC)
+  if {$shift} {
+    set channel [open $::env(OUTPUT_SDC) a]
+    puts $channel "# scan_en is free in this view, with the chain inputs' budget: OpenSTA passes"
+    puts $channel "# no clock through a clock gate whose test enable is held at 1."
+    close $channel
+  }
 }
