@@ -14,11 +14,13 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 .PHONY: all FORCE ci ci-function ci-flow signoff
 all: final views
 
-# the whole sign-off: every level rebuilt to GDS, the command's every check,
-# and the project's own checks on the final database
-signoff: final
+# the whole sign-off: every level rebuilt to GDS, the views that sign-off
+# holds against the committed ones, the command's every check, and the
+# project's own checks on the final database; RELEASE=1 applies the release bars
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+signoff: final views
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j 8 --record --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k scan-shift x-check power-ratios check_clock check_floorplan \
 	  GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb || status=1; \
 	INPUT_DB=$(BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
