@@ -11,7 +11,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := /usr/bin/python3
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all FORCE ci ci-function ci-flow signoff
+.PHONY: all FORCE ci ci-function ci-flow ci-early signoff
 all: final views
 
 # the whole sign-off: every level rebuilt to GDS, the views that sign-off
@@ -27,15 +27,21 @@ signoff: final views
 	exit $$status
 
 # continuous integration: function checks, the flow through placement, the
-# early constraint check on the placed database and the floorplan check
+# early constraint check and the floorplan and cell checks
 ci: ci-function ci-flow
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff_ci_function
 
-ci-flow: place
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/3_place.odb --out build/signoff_ci_early
+# the floorplan check waits for detailed placement, because globally placed
+# cells still lie inside the macro keep-outs
+ci-flow: place ci-early
 	$(MAKE) check_floorplan check_cells
+
+# the early check reads the globally placed database, so it runs beside repair
+# and detailed placement
+ci-early: $(BUILD)/3_1_place_gp.odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out build/signoff_ci_early
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
