@@ -16,8 +16,9 @@ all: final views
 
 # the whole sign-off: every level rebuilt to GDS, the views that sign-off
 # holds against the committed ones, the command's every check, and the
-# project's own checks on the final database; RELEASE=1 applies the release bars
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+# project's own checks on the final database. RELEASE=1 applies the release
+# bars, which compare the figures with runs/signoff.csv instead of writing it.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
