@@ -60,8 +60,8 @@ this version.
    * - R8
      - With the ``clk`` pin on the south edge the far lane's flops and SRAM clock pins lie about 240 um away, and the tree comes to about 355 ps against the 350 ps cap.
      - high
-     - A mid-south root, a buffered trunk on M5 to M7 under a non-default rule, lane gates inside each band, SRAM clock pins as sinks from the start, 320 ps for the far lane.
-     - clock tree report: 262.9 to 355.1 ps at SS, 5 ps over the cap at one SRAM pin (open, in the pending list)
+     - A mid-south root, a buffered trunk on M5 to M7 under a non-default rule, lane gates inside each band, SRAM clock pins fed one level above their registers' leaf buffers, leaf buffers at the middle of their registers and leaves wider than 50 um split.
+     - ``make check_clock`` on the final database of the clean sign-off run: ``clk`` 232.6 to 335.6 ps at SS, SRAM clock pins included
    * - R9
      - Ranking an entering cell needs a 17-input count; the slide path comes to about 925 ps at SS with scan flops, gates, OCV and uncertainty.
      - high
@@ -160,8 +160,8 @@ this version.
    * - Q5
      - ``rst_n`` falling within the delay from the pin through the synchronizer's clear and one gate before an edge lets the transfer at that edge complete in the master's view, while the block drops it.
      - low
-     - The specification now states that window. Its width is not measured, because static timing does not follow the clear arc.
-     - open: no figure for the window
+     - The specification states the window. On the final layout the delay from ``rst_n`` to ``map_tready`` and ``det_tvalid`` is 229 to 362 ps at SS and 124 to 202 ps at FF. With the port flops clocked 264 to 311 ps (SS) and 169 to 202 ps (FF) after the ``clk`` pin, the window opens at most 98 ps (SS) and 33 ps (FF) before the edge at the pin.
+     - ``make reset-window`` on the final database of the clean sign-off run with its extracted parasitics, SS and FF
    * - Q6
      - A reset edge inside the setup window of a status load could load a mixture of old and new counts.
      - low
@@ -170,8 +170,8 @@ this version.
    * - Q7
      - The order of an APB write held open through both resets against the automatic configuration transfer at the release of ``presetn`` is not stated, and ``map_tready`` and ``CORE_VALID`` differ between the two orders.
      - low
-     - Open.
-     - open
+     - The RTL decides the order at the first ``pclk`` edge at which ``presetn`` is high. If the core is out of reset at that edge, the transfer of the reset values goes first: the write waits, ``map_tready`` rises, and then ``CORE_VALID`` and ``DIRTY`` are set. Otherwise the write goes first and sets ``DIRTY``, so no transfer starts, ``CORE_VALID`` stays 0 and ``map_tready`` stays low until ``APPLY``. The specification and the reference model now state this, and the RTL is unchanged.
+     - bench ``reset_apb``: four releases of both resets with a configuration write held open, two of them 0.8 ns and 0.2 ns either side of the deciding edge
    * - Q8
      - The plan's outline figures were rounded off the site and row grid.
      - low

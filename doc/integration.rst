@@ -2,10 +2,13 @@ Saluda-CFAR integration notes
 =============================
 
 Saluda-CFAR is delivered as one flat hard macro for the imaging-radar
-processor. This note gives what chip integration needs beside the interface
-specification: the outline, pins, clocks, resets, supplies, test and the
-views. The block is not signed off yet; figures below come from the placed
-and globally routed database of commit 6a55e15.
+processor. These notes give chip integration the outline, pins, clocks,
+resets, supplies, scan and views of the block. The interface specification
+gives the function at the ports. Every figure below comes from the final
+database of the clean sign-off run, built by one ``make signoff`` from an
+empty build folder (run record "Clean sign-off run"), and from the hand-off
+views written from that database (run record "Hand-off views"), unless a row
+names another source.
 
 Outline and pins
 ----------------
@@ -16,140 +19,247 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 118.044 x 186.840 um
+     - 118.044 x 186.840 um (22,055 um2)
    * - core
-     - 114.804 x 183.600 um, 1.62 um from the die edge
-   * - pin layers
-     - M4 on the west and east edges, M5 on the south edge
-   * - west edge
-     - ``map_`` pins of each lane beside its band (lane 0 at y 111.0 to 113.7 um, lane 1 at y 63.7 to 66.3 um)
-   * - east edge
-     - ``det_`` pins at y 109.5 to 116.0 um, beside the detection FIFO
-   * - south edge
-     - ``apb_``, ``clk`` (near the middle), ``pclk``, ``rst_n``, ``presetn``, ``scan_``, ``test_mode``
+     - 114.804 x 183.600 um, 1.62 um inside the die on every side
+   * - signal layers
+     - M1 to M7; pins on M4 (west and east edges) and M5 (south edge)
+   * - supply layers
+     - M8 straps over the SRAMs and via pads under the M9 straps; VDD and VSS pins on M9
+   * - LEF obstructions
+     - the whole outline on M1 to M7; on M8 only the supply shapes named above
 
-Signals use M1 to M7 only, so M8 and above are free over the block apart
-from the supply straps.
+Pins sit on their edge at these positions (y for the west and east edges, x
+for the south edge, in um from the die's lower left corner):
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Position (um)
+   * - ``map_*`` of lane 0
+     - west, M4
+     - y 110.976 to 113.688
+   * - ``map_*`` of lane 1
+     - west, M4
+     - y 63.648 to 66.360
+   * - ``det_*``
+     - east, M4
+     - y 109.440 to 115.992
+   * - ``apb_*``
+     - south, M5
+     - x 54.912 to 63.288 (``apb_paddr[1:0]``, which are not used, at x 13.152 and 13.248)
+   * - ``clk``, ``pclk``
+     - south, M5
+     - x 58.992 and 58.272
+   * - ``rst_n``, ``presetn``
+     - south, M5
+     - x 60.960 and 59.808
+   * - ``scan_in``, ``scan_out``
+     - south, M5
+     - x 13.344 to 14.040 and x 54.816 to 63.384
+   * - ``scan_en``, ``test_mode``
+     - south, M5
+     - x 55.776 and 54.720
+
+The full list with every pin's rectangle is written by ``make
+handoff-check`` into ``build/saluda_cfar/handoff/readback/lef_pins.txt``.
+
+Clocks
+------
 
 ``clk`` (1.0 GHz) and ``pclk`` (200 MHz) are asynchronous to each other and
-need no phase relation at the boundary. The block's own tree gives ``clk``
-an insertion delay of 262.9 to 355.1 ps at SS (164.1 to 230.2 ps at FF) and
-``pclk`` 168.9 to 218.8 ps; port timing counts from the mean arrival at the
-registers. Port budgets are those of the specification: 450 ps on the map
-streams, 400 ps on the detection stream and 2.5 ns each way on APB, each
-driven by a buffer of drive 4 and loaded with 4 fF in the block's
-constraints.
+need no phase relation at the boundary. The block has its own clock trees,
+with the root buffer of each beside its pin. Insertion delays to the register
+clock pins and the SRAM clock pins, extracted (``make check_clock``):
 
-``rst_n`` and ``presetn`` are asynchronous, asserted low. Each is
-synchronized inside its domain, so the top level needs no reset
-synchronizer; ``rst_n`` must be held low at power-up together with
-``presetn``.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``clk``
+     - 232.6 to 335.6 ps (skew 103.1 ps)
+     - 153.5 to 231.4 ps (skew 77.9 ps)
+   * - ``pclk``
+     - 153.2 to 201.6 ps (skew 48.5 ps)
+     - 95.2 to 129.1 ps (skew 34.0 ps)
+
+Port timing counts from the register clock pin nearest the mean arrival of
+the clock (``clk`` at about 286 ps and ``pclk`` at about 177 ps at SS). The
+top must give each port the budget of the interface specification, counted
+from that point: 450 ps each way on the map streams, 400 ps each way on the
+detection stream and 2.5 ns each way on APB, with hold met at 0 ps. The
+block's constraints drive every input with a BUFx4 and load every output with
+4 fF, and these budgets are met with those drivers and loads at SS and FF with
+5% derates. The scan ports have 40% of the clock period each way.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted low, asynchronously, and released
+synchronously inside the block, so the top needs no reset synchronizer. The
+``clk`` domain leaves reset 34 ``clk`` cycles after ``rst_n`` rises, and the
+register file two ``pclk`` edges after ``presetn`` rises. A reset that falls
+close to a ``clk`` edge can let the master see a transfer complete that the
+block drops. On the final layout the delay from ``rst_n`` to ``map_tready``
+and ``det_tvalid`` is 229 to 362 ps at SS and 124 to 202 ps at FF (``make
+reset-window``), so the window opens at most 98 ps (SS) and 33 ps (FF) before
+the edge at the ``clk`` pin. The order in which the two resets are released
+decides what a configuration write held open through both resets does. The
+interface specification gives both outcomes.
 
 Supplies
 --------
 
-VDD and VSS are brought out as M9 straps, 0.4 um wide at a 7.56 um pitch,
-plus two extra pairs over the detection FIFO. The top level connects to
-them from M9 or above. The block's own static drop estimate at SS (0.63 V,
-vectorless cell power, 3 mW for each SRAM macro) is 1.09% on VDD and 1.18%
-on VSS, so the top-level grid may use the rest of the 2% per rail.
+VDD and VSS are brought out on M9, 17 straps a net, 0.4 um wide and the full
+height of the die: VDD at x = 3.31 + 7.56k um up to 109.15 um plus 111.04 and
+111.985 um, VSS at x = 7.09 + 7.56k um up to 112.93 um plus 108.205 and
+114.82 um. The top connects to them from M9 or above. Signal routing of the
+top may cross the block on M8 only away from the via pads and the straps
+over the SRAMs, which the LEF obstructs.
 
-Test
+Sign-off's static drop at SS, with each net fed ideally over its 51 pin
+shapes on M9 and the power of the ``workload`` run (47.4 mW), is 1.26% on
+VDD and 1.19% on VSS, worst at the lane-0 SRAMs. The top-level grid may therefore take up to
+0.74% on VDD and 0.81% on VSS to stay within 2% a rail. Power at the ports
+for the three loads of the specification, at SS with testbench activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - SRAMs (estimate)
+     - Total
+   * - full (``workload``)
+     - 21.113 mW
+     - 11.473 mW
+     - 32.586 mW
+   * - partial (one valid cell in three)
+     - 8.391 mW
+     - 4.253 mW
+     - 12.644 mW
+   * - idle (clocks running, no traffic)
+     - 2.029 mW
+     - 0.645 mW
+     - 2.673 mW
+
+The SRAM figures rest on the macros' typical-only views and are estimates.
+
+Scan
 ----
 
-``scan_en`` and ``test_mode`` are held low in functional operation.
-With ``test_mode`` high the reset pins drive the resets directly; with
-``scan_en`` high every clock gate is open and eight chains shift from
-``scan_in`` to ``scan_out``: chains 0 to 6 on ``clk`` (1,151 to 1,152 flops)
-and chain 7 on ``pclk`` (441 flops), at 100 MHz. ``scan_out`` is low
-whenever ``scan_en`` is low. The six first stages of the clock-domain
-synchronizers and the four reset-synchronizer flops are not on any chain.
+``scan_en`` and ``test_mode`` are held low in functional operation. With
+``test_mode`` high the reset pins drive the resets directly. With ``scan_en``
+high every clock gate is open and eight chains shift from ``scan_in`` to
+``scan_out`` at 100 MHz.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-``make gds`` streams the layout into ``build/saluda_cfar/6_final.gds``.
-``make views`` writes the other views into ``build/saluda_cfar/views/``
-from the final database, which is brought up to date first. Another
-database can be given as ``VIEWS_DB``, and is then taken as it is. The views
-are written again only when the content of the database, the constraints or
-the view scripts changes.
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0 and 3
+     - ``clk``
+     - 1,152 each
+     - true
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 1,153 each
+     - inverted
+   * - 7
+     - ``pclk``
+     - 441
+     - inverted
+
+``scan_out`` is low whenever ``scan_en`` is low. The six first stages of the
+clock-domain synchronizers and the four reset-synchronizer flops are on no
+chain. Every chain shifted its length through the final netlist (``make
+scan-shift``).
+
+The hand-off ``shift`` constraints leave ``scan_en`` free rather than held at
+1, because OpenSTA passes no clock through a clock gate whose test enable is
+held at 1 and would leave every gated flop untimed. They give ``scan_en`` the
+chain inputs' 4 ns budget in both domains and ask the top to hold it at least
+20 ps past the edge at the mean arrival. Sign-off times shift with
+``scan_en`` held at 1 and does not time ``scan_en`` itself.
+
+Views
+-----
+
+``make handoff`` builds every view from the final database into
+``build/saluda_cfar/handoff/``, after building the database itself when it is
+out of date. ``make handoff-check`` then reads each one back. The LEF and the
+two Liberty files are also committed under ``views/``, and every sign-off run
+holds them equal to the ones just built.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-     - Written by
+   * - ``saluda_cfar.gds``
+     - the filled layout, as signed off; the SRAMs are empty cells of the kit's abstract models
    * - ``saluda_cfar.lef``
-     - every pin, VDD and VSS as their M9 straps, and an obstruction over
-       the whole outline on each layer that the block uses (M1 to M9)
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - abstract: pins, supply pins on M9, obstructions as above
    * - ``saluda_cfar_ss.lib``, ``saluda_cfar_ff.lib``
-     - timing model of the functional mode at SS and at FF
-     - ``write_timing_model``
+     - timing model of the functional mode, port arcs against ``clk`` and ``pclk``, each corner written in a session with only its own libraries loaded
    * - ``saluda_cfar.v``
-     - final netlist without tap and fill cells
-     - ``write_verilog -remove_cells``
+     - final netlist with the five SRAM macros as instances, without tap and fill cells
    * - ``saluda_cfar_ss.spef``, ``saluda_cfar_ff.spef``
-     - parasitics of each corner
-     - ``extract_parasitics`` with the platform's rules
+     - extracted parasitics
    * - ``saluda_cfar_func.sdc``, ``saluda_cfar_shift.sdc``
-     - the block's constraints of each mode, as read with the clock tree
-       built
-     - ``write_sdc``
+     - the block's constraints of each mode, with the clock tree built and no path of the build machine
+   * - ``saluda_cfar_power_full.rpt``, ``_partial.rpt``, ``_idle.rpt``
+     - power at SS grouped by sequential, combinational, clock and macro, with the ratios in ``saluda_cfar_power_ratios.txt``
 
-Each corner is written in an openroad session of its own that loads only
-that corner's libraries. With both corners loaded, the fast model would take
-the slow corner's clock-to-output delays and hide hold misses at the top.
-The session extracts the routed database and writes the corner's SPEF.
-Because the kit has one set of extraction rules, both SPEF files carry the
-same parasitics.
+The timing models leave out the input driving cell, because
+``write_timing_model`` would add its delay to every arc, and the block's 5%
+derates, which the top applies to the arcs itself. ``scan_en`` and
+``test_mode`` have no arcs, since the functional mode holds them low, and
+``apb_paddr[1:0]`` are not used.
 
-The timing models are written from the functional constraints with the
-clock propagated, but without the input driving cell, because
-``write_timing_model`` adds the driver's delay to every arc (30 to 40 ps at
-SS). They also leave out the block's 5% derates, since the top applies its
-own to these arcs. ``clk`` and ``pclk`` carry the tree's insertion delay as
-minimum and maximum clock tree path arcs. Because the functional mode holds
-``scan_en`` and ``test_mode`` low, those two inputs have no arcs and
-``scan_out`` has no clock-to-output arc. ``apb_paddr[1:0]`` are not used and
-have no arcs either. VDD and VSS appear in the Liberty views as input pins
-without arcs.
-
-The SDC files keep the drivers, loads and derates. They are written in a
-session that holds both corners' parasitics, and each port delay refers to
-the register clock pin nearest the mean clock arrival at both corners. That
-pin lies inside the block, and the files therefore apply to the block's own
-netlist and parasitics.
-
-The views of the final database (RTL of commit cbd8035, flow of commit
-b7bb9a7) were written from extracted parasitics and read back as follows.
+What was read back
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - SS
-     - FF
-   * - pins of the Liberty view (the netlist's 230 ports, VDD and VSS)
-     - 232
-     - 232
-   * - clock to output, 104 outputs, over the tables' loads and slews
-     - 453 to 828 ps
-     - 255 to 463 ps
-   * - ``clk`` insertion delay, rising edge
-     - 233.1 to 305.2 ps
-     - 155.5 to 213.2 ps
+   * - View
+     - Read by
+     - Result
+   * - LEF
+     - OpenROAD, with the kit's technology LEF
+     - class BLOCK, the die's size, 232 pins (230 ports, VDD and VSS), each signal pin on its edge and layer, obstructions as stated
+   * - Liberty
+     - OpenSTA, the block as one cell of a small top netlist
+     - every pin linked; every port group meets its budget at SS and FF
+   * - netlist, SPEF and both SDC files
+     - OpenSTA with the kit's libraries
+     - every driver with a load annotated; every endpoint constrained in both modes; slack as in sign-off
+   * - GDS
+     - KLayout
+     - one top cell, the die's outline, the SRAM cells empty
 
-Every clock-to-output and clock tree table is larger at SS than at FF, and
-every setup and hold window is wider. The insertion delays are lower than
-those of the sign-off check because the views leave out the input driver and
-the derates. The LEF has the same 232 pins and the die's size (118.044 x
-186.84 um). ``scan_en``, ``test_mode`` and ``apb_paddr[1:0]`` have no arcs
-and ``scan_out`` no clock-to-output arc, as stated above. Every figure that
-rests on the two SRAM macros uses their typical-only views and is an
-estimate. Nothing beyond this reading checks the views.
+The GDS was not compared with the LEF pin by pin, the LEF was not placed in a
+top level, and no check ran on the hand-off copies beyond this reading and
+the sign-off run on the same database.
+
+Known limits
+------------
+
+* The Liberty views keep one clock-to-output arc an output, the latest. On
+  ``det_tvalid``, ``map_tready`` and ``apb_pready``, which a flop drives and
+  the synchronized reset forces low, that is the reset path, so a top timed
+  from the views sees their hold up to 138 ps (SS) and 83 ps (FF) better than
+  it is. Flat hold on them is at least +50 ps against the 0 ps budget.
+* On the inputs the Liberty slack is 16 to 53 ps better than the flat slack,
+  because the views leave out the input driver and the derates.
+* The SRAM macros have typical-only views. Their timing is derated by 10%
+  either way, and their power is an estimate.
+* The block holds two lanes, so a 50 ms frame carries about 340 beam maps.

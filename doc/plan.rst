@@ -241,9 +241,12 @@ rows beside it. The two SRAMs of a band sit 4.02 um apart.
 Lane count
 ~~~~~~~~~~
 
-The first synthesis gave 84,458 cells at three lanes and 57,953 at two,
-against the specification's figure of about 48,000. Two lanes lie nearest,
-so ``LANES`` is 2 and a 50 ms frame carries about 340 beam maps. Each lane
+Three lanes are planned and two to four are acceptable after trial
+synthesis, with about 170 beam maps per lane in a frame. The first synthesis
+gave 84,458 cells at three lanes and 57,953 at two, against the estimate of
+about 48,000 cells. Two lanes lie nearest, so ``LANES`` is 2, the block has
+five SRAM macros and a 50 ms frame carries about 340 beam maps. The frozen
+RTL synthesizes to 61,603 cells at two lanes. Each lane
 comes to about 27,000 cells in the flow's mapping for speed, against the
 15,470 that the first budget allowed: three rankers of about 4,100 to 5,500
 cells each, the nine-stage threshold of about 4,400, and the line buffer,

@@ -133,8 +133,8 @@ logic (registers, transfers, resets and the FIFO). They run with
 Netlists
 --------
 
-On the final database of the sign-off run (RTL of commit cbd8035, flow of
-commit b7bb9a7), every bench run passes on the synthesized and on the final
+On the final database of the clean sign-off run (run record "Clean sign-off
+run"), every bench run passes on the synthesized and on the final
 netlist from three random starts and from all ones, the scan shift
 simulation shifts each of the eight chains through its length, and the
 four-state simulation finds every control output known after reset, with

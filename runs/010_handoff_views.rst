@@ -1,32 +1,29 @@
-Hand-off views of the final block
-=================================
+Hand-off views
+==============
 
-The hand-off folder was built by ``make handoff`` from the final database of
-the run in "Clock leaves, ECO and the final block" (RTL of commit cbd8035,
-flow of commit b7bb9a7). The flow settings committed since then differ from
-those that run used, so the database was named as ``VIEWS_DB`` (a hard link
-to its ``6_final.odb``, with ``6_final.gds`` beside it), which make takes as
-it is. ``make handoff-check`` then read every view back, and ``make
-views-commit`` copied the LEF and both Liberty views into ``views/``.
+``make handoff`` wrote the hand-off folder from the final database of the
+clean sign-off run (record "Clean sign-off run"; the database that the flow
+of commit 6d665ba builds), and ``make handoff-check`` read every view back.
+Both ran again in the release run's checkout of commit fe5398e.
+The views were first written from the database of run 008, which showed the
+two faults below; both are fixed in the view scripts.
 
 Abstract
 --------
 
-``write_abstract_lef -bloat_occupied_layers`` covers every layer that holds a
-shape with one rectangle over the outline. The abstract of the first views
-therefore obstructed M8, M9 and the two threshold-voltage implant layers as
-well as the signal layers, so that the VDD and VSS pins on M9 lay under an M9
-obstruction. The read-back of that file fails::
+``write_abstract_lef -bloat_occupied_layers`` puts one rectangle over the
+outline on every layer that holds a shape. The first abstract therefore
+obstructed M8, M9 and the two threshold-voltage implant layers, and the VDD
+and VSS pins lay under an M9 obstruction::
 
   FAIL: obstruction on M9, the supply pin layer
   FAIL: obstruction on LVTN, which is not a routing layer
   FAIL: obstruction on LVTP, which is not a routing layer
 
 The abstract step now keeps the pins as written and replaces the
-obstructions. The signal layers up to the flow's top routing layer get the
-outline. Above them only the supply shapes that are not pins remain: the via
-pads under each M9 strap, merged into one rectangle per strap, and the M8
-straps over the macros as drawn.
+obstructions: the outline on M1 to M7, and above them only the supply shapes
+that are not pins (the via pads under each M9 strap, merged into one
+rectangle a strap, and the M8 straps over the SRAMs).
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +39,31 @@ straps over the macros as drawn.
      - 34 columns under the M9 straps, 64 strap pieces over the SRAMs
    * - M9
      - outline, over the supply pins
-     - VDD and VSS pins only (17 straps each, 51 shapes with the edge stubs)
+     - VDD and VSS pins only (51 shapes each)
    * - LVTN, LVTP
      - outline
      - none
 
-Read-back
----------
+Shift constraints
+-----------------
+
+Read by OpenSTA, the ``shift`` constraints as the flow writes them left the
+flops behind clock gates untimed, because OpenSTA passes no clock through a
+clock gate whose test enable is held at 1::
+
+  Warning: There are 15261 unconstrained endpoints.
+  FAIL: 15261 unconstrained endpoints
+
+With ``scan_en`` free, 8,552 endpoints stayed unconstrained (the SE pins,
+since ``scan_en`` had no budget). With the chain inputs' budget in both
+domains ``scan_en`` missed hold by 14.7 ps at SS and 16.3 ps at FF, because
+sign-off holds it at 1 and never times it, so no repair ever saw it. The
+hand-off ``shift`` view now leaves ``scan_en`` free, gives it a 4 ns setup
+budget and asks the top to hold it 20 ps past the edge at the mean arrival.
+Sign-off's own ``shift`` mode is unchanged.
+
+Read-back of the final views
+----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -56,29 +71,36 @@ Read-back
    * - View
      - Read by
      - Result
-   * - ``saluda_cfar.gds``
-     - KLayout
-     - top cell ``saluda_cfar`` alone, 104 cells, bounding box 118.044 x 186.840 um (the LEF outline), 41 layers in use; ``fakeram_256x64`` and ``fakeregfile_64x64`` are empty black boxes
    * - ``saluda_cfar.lef``
      - OpenROAD with the kit's technology LEF
-     - class BLOCK, 118.044 x 186.840 um, 232 pins: the netlist's 230 ports with their directions, each one shape on M4 (west and east) or M5 (south) on its floorplan side, and VDD and VSS on M9
+     - class BLOCK, 118.044 x 186.840 um, 232 pins (230 ports, VDD and VSS with 51 shapes each on M9), each signal pin on its floorplan edge (M4 west and east, M5 south)
    * - ``saluda_cfar_ss.lib``, ``saluda_cfar_ff.lib``
      - OpenSTA, the block as one cell of a top netlist
-     - 232 pins linked; every port group meets its budget at both corners (table below)
-   * - ``saluda_cfar.v``, ``saluda_cfar_ss.spef``, ``saluda_cfar_ff.spef``, ``saluda_cfar_func.sdc``
+     - 232 pins linked; ``clk`` insertion 233.1 to 305.2 ps (SS) and 155.5 to 213.2 ps (FF); every port group meets its budget at both corners
+   * - netlist, SPEF, ``func`` constraints
      - OpenSTA with the kit's libraries
-     - every driver with a load annotated; setup WNS +40.5 ps (SS) and +270.8 ps (FF), hold WNS +12.1 ps (SS) and +1.5 ps (FF), as in sign-off; every pin and port the constraints name exists
-   * - ``saluda_cfar_shift.sdc``
+     - every driver with a load annotated; setup +40.5 ps (SS) and +270.8 ps (FF), hold +12.1 ps (SS) and +6.8 ps (FF)
+   * - netlist, SPEF, ``shift`` constraints
      - OpenSTA with the kit's libraries
-     - **fails**: 15,261 unconstrained endpoints at both corners (below)
+     - every endpoint constrained; setup +216.1 ps (SS), hold +5.3 ps (SS) and +3.7 ps (FF), both on ``scan_en`` against its 20 ps
+   * - ``saluda_cfar.gds``
+     - KLayout
+     - top cell ``saluda_cfar`` alone, 104 cells, 118.044 x 186.840 um, 41 layers; ``fakeram_256x64`` and ``fakeregfile_64x64`` without layout
 
-The SDC files name no path of the build machine, and the five SRAM macros are
-instances in the netlist. The LEF, both Liberty views and both SDC files were
-byte-identical over two runs on the same database. The SPEF files differ only
-in their date line.
+Neither SDC file names a path of the build machine. The LEF and both Liberty
+files were byte-identical over two runs on the same database, and ``make
+views-commit`` copied them into ``views/``. Against the committed views of
+run 008 the LEF was unchanged and the Liberty files differed in the block
+area and a few table values, from the ECO's second round. Each read-back was
+seen to fail on a bad input: a missing file, the old LEF, a Liberty file
+with every setup arc 1 ns later, a SPEF with one net dropped, an SDC with an
+absolute ``source`` path, and the kit's cell GDS.
 
 Liberty against sign-off
 ------------------------
+
+This comparison was made on the views of the run-008 database, before the
+ECO's second round rerouted 16 nets, and was not repeated on the final views.
 
 The read-back times the Liberty views against the port budgets of the
 hand-off ``func`` constraints, counted from the middle of the model's clock
@@ -163,83 +185,35 @@ one clock-to-output arc per output, the latest (the reset path). The top
 therefore sees their early arrival up to 138 ps later than it is. Their flat
 hold slack against the 0 ps budget is +142.4 ps at SS and +68.4 ps at FF.
 
-Shift mode
-----------
-
-Read by OpenSTA, the ``shift`` constraints leave the flops behind clock
-gates untimed. With ``scan_en`` held at 1 by case analysis, 8,401 of the 8,510
-SI pins and 8,337 D pins keep no setup or hold check, and 15,261 endpoints
-are unconstrained::
-
-  Warning: There are 15261 unconstrained endpoints.
-  FAIL: 15261 unconstrained endpoints
-  readback design: FAIL
-
-Without the case analysis on ``scan_en`` every flop is timed. The source
-``shift.sdc`` gives the same count on the database, so the hand-off file is a
-faithful copy. The sign-off run lists these paths in ``shift`` mode (for
-example ``scan_in[0]`` to ``issue_column[34]/SI``, 5.79 ns of slack), so the
-difference lies between its timing session and a plain OpenSTA session and
-was not traced further. The miss stays in ``make handoff-check``.
-
 Power
 -----
 
-The three reports are timed at SS with the LVT SS libraries, the extracted
-SS parasitics of the hand-off folder and the activity of 8,000-cycle windows
-of the testbench runs ``workload`` (16,000 cells accepted), ``partial``
-(5,332 cells, one in three on every lane) and ``idle`` (no cell and no APB
-access, clocks running). Every pin is annotated. Totals by group, in mW:
+The reports are timed at SS with the LVT SS libraries, the extracted SS
+parasitics of the hand-off folder and 8,000-cycle windows of the testbench
+runs ``workload`` (16,000 cells accepted), ``partial`` (5,332 cells, one in
+three on every lane) and ``idle`` (no cell and no APB access, clocks
+running). Every pin is annotated::
 
-.. list-table::
-   :header-rows: 1
+  run         total mW   macro mW   cells mW     seq mW    comb mW   clock mW annotated
+  workload     32.5860    11.4733    21.1127     8.1678     8.6623     4.2829    100.0%
+  partial      12.6443     4.2530     8.3913     3.0312     3.3210     2.0391    100.0%
+  idle          2.6732     0.6445     2.0287     0.3837     0.7289     0.9159    100.0%
 
-   * - Group
-     - Full load
-     - Partial load
-     - Idle
-   * - sequential
-     - 8.168
-     - 3.031
-     - 0.384
-   * - combinational
-     - 8.662
-     - 3.321
-     - 0.729
-   * - clock
-     - 4.283
-     - 2.039
-     - 0.916
-   * - standard cells
-     - 21.112
-     - 8.391
-     - 2.029
-   * - macros (estimate)
-     - 11.473
-     - 4.253
-     - 0.645
-   * - total
-     - 32.585
-     - 12.644
-     - 2.673
+  partial     39.7% of full load, limit 45.0%  PASS
+  idle         9.6% of full load, limit 15.0%  PASS
 
-Standard cells take 64.8% of the full-load total, 66.4% at partial load and
-75.9% at idle. Partial load is 39.7% and idle 9.6% of the full-load
-standard-cell power, against the specification's 45% and 15%. The macro
-figures rest on the SRAMs' typical-only views and are estimates.
+Standard cells take 64.8% of the full-load total. The ratios count standard
+cells only. The macro figures rest on the SRAMs' typical-only views and are
+estimates.
 
 Not checked
 -----------
 
-* The shift-mode constraints fail the read-back, as above.
-* The Liberty views carry the latest clock-to-output arc only, so hold at the
+* The Liberty views keep the latest clock-to-output arc only, so hold at the
   top on ``det_tvalid``, ``map_tready`` and ``apb_pready`` is optimistic by up
-  to 138 ps when timed from the views.
-* The GDS was read for its top cell, outline and layers. It was not compared
-  with the LEF pin by pin, and no DRC or LVS was run on the hand-off copy
-  beyond the sign-off run on the same file.
+  to 138 ps when timed from the views (table above).
+* The GDS was not compared with the LEF pin by pin, and no check beyond the
+  sign-off run of the same database ran on the hand-off copy.
 * The LEF was read with the technology LEF only, not placed in a top level.
-* 160 drivers have no parasitics. None of them has a load (the clock-tree
+* 160 drivers have no parasitics, none of them with a load (tie cells, clock
   dummy loads and ``apb_paddr[1:0]`` among them).
-* The views were made from the final database of the earlier run, not from a
-  fresh ``make signoff``.

@@ -128,3 +128,23 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 0 after 5 iterations
      - 11,907
      - ``008_clock_leaves_and_eco.rst``
+   * - clean run: one ``make signoff`` from an empty build folder, ECO to 10 ps
+     - cbd8035 RTL, flow of 6d665ba
+     - final database, GDS, SIGNOFF PASS, every project check
+     - +40.5 (FF +270.8)
+     - 0
+     - +12.1 (FF +6.8)
+     - 0
+     - 0 after 5 iterations
+     - 11,907
+     - ``009_clean_signoff.rst``
+   * - hand-off views of the clean run's database
+     - flow of fe5398e
+     - views, read-back, power at SS
+     - +40.5 (FF +270.8)
+     - 0
+     - +12.1 (FF +6.8)
+     -
+     -
+     - 11,907
+     - ``010_handoff_views.rst``
