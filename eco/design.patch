@@ -59,7 +59,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -56,13 +56,13 @@
+@@ -56,19 +56,18 @@
    "bench": {
      "top": "saluda_cfar_tb",
      "files": [
@@ -77,7 +77,20 @@
      ],
      "seconds": 60,
      "plusargs": [
-@@ -82,7 +82,7 @@
+       "+test=workload",
+       "+test=partial",
+-      "+test=idle",
+       "+test=edges",
+       "+test=rank",
+       "+test=weights",
+@@ -77,12 +76,13 @@
+       "+test=backpressure",
+       "+test=framing",
+       "+test=reset_core",
+-      "+test=reset_apb"
++      "+test=reset_apb",
++      "+test=floor"
+     ],
      "timescale": "1ns/1ps"
    },
    "spec": "doc/interface.rst",
