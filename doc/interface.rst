@@ -6,7 +6,9 @@ sends one stream of detection records. Every lane runs a two-dimensional
 ordered-statistic CFAR at one cell per cycle of ``clk``. An APB register file
 on ``pclk`` holds the detector settings and the lane status. ``LANES`` is 2 in
 the delivered block. This document specifies what is seen at the ports and
-registers, completely enough to write a testbench from it.
+registers, completely enough to write a testbench from it. It covers release
+1.0 and release 1.1, which differ only in the threshold floor of release 1.1
+(see `Threshold floor`_).
 
 Clocks and resets
 -----------------
@@ -197,13 +199,41 @@ unsigned Q4.8 (0 to 4095/256). The products are exact: ``alpha * X`` and
 ``beta * Y`` have 24 bits, their sum 25 and the product with ``scale`` 37,
 and the result is truncated once. ``T`` can exceed 16 bits.
 
-The cell under test, of power ``P``, is a detection when ``P > T``, its range
-bin lies in ``range_lo`` to ``range_hi`` inclusive, and bit ``d`` of the
-Doppler mask is set. Masked cells still serve in other cells' windows. A
-detection's threshold always fits 16 bits because it is below ``P``.
+The cell under test, of power ``P``, is a detection when ``P > T`` (in
+release 1.1 also ``P > FLOOR``), its range bin lies in ``range_lo`` to
+``range_hi`` inclusive, and bit ``d`` of the Doppler mask is set. Masked
+cells still serve in other cells' windows. A detection's threshold always
+fits 16 bits because it is below ``P``.
 
 Within a lane, records leave in the order of the cells under test, row by
 row and by increasing range, followed by the end-of-map record.
+
+Threshold floor
+~~~~~~~~~~~~~~~
+
+Release 1.1 bounds the threshold from below with the ``FLOOR`` register. In
+a scene with little clutter both k-th values fall to the receiver noise, and
+the floor keeps noise peaks from being reported. A cell under test is a
+detection when ``P > T`` and ``P > FLOOR``, with the range and Doppler masks
+applied as before. The threshold field of its detection record carries
+``max(T, FLOOR)``, the value that the cell was compared against, which fits
+16 bits because it is below ``P``. With ``FLOOR`` at 0xFFFF no cell is a
+detection, and every map still ends with its end-of-map record, with a count
+of 0.
+
+``FLOOR`` is a configuration register and reaches the lanes like ``K``. A
+write sets ``DIRTY`` and waits while a transfer is in progress, the next
+transfer copies the register into the core, and each lane takes the core's
+value with cell 0 of a map and uses it for the whole map. An APB reset
+returns the register to 0 and leaves the lanes on the core's copy until the
+next apply. A core reset clears the core's copy, and the transfer after the
+reset reloads it with the other registers.
+
+With ``FLOOR`` at 0, release 1.1 gives exactly the records and register reads
+of release 1.0, because ``P > T`` already implies ``P > 0`` and ``max(T, 0)``
+is ``T``. Release 1.0 has no ``FLOOR``. There, an access to 0x044 ends with
+``apb_pslverr`` high and changes nothing, as for any unlisted address, so a
+read of 0x044 tells the two releases apart.
 
 Records
 -------
@@ -235,7 +265,7 @@ then the lanes stall and drop ``map_tready``.
    * - 31:16
      - power ``P`` of the cell under test
    * - 15:0
-     - threshold ``T``
+     - threshold ``T``, in release 1.1 ``max(T, FLOOR)``
 
 .. list-table:: End-of-map record (``det_tlast`` high)
    :header-rows: 1
@@ -368,6 +398,12 @@ listed read as 0 and ignore writes.
      - 2:0
      - LANES
      - number of lanes
+   * - 0x044
+     - ``FLOOR``
+     - R/W
+     - 15:0
+     - 0
+     - threshold floor, release 1.1 only (see `Threshold floor`_)
    * - 0x100 + 16n
      - ``MAPS`` of lane n
      - R
@@ -387,7 +423,8 @@ listed read as 0 and ignore writes.
      - 0
      - maps ended with the framing error flag, modulo 2^8
 
-``K`` to ``DOPPLER_MASK`` 7 are the configuration registers. A write to
+``K`` to ``DOPPLER_MASK`` 7, and ``FLOOR`` in release 1.1, are the
+configuration registers. A write to
 ``K`` takes bits 4:0 of the write data and is refused when they lie outside 1
 to 18. A refused write does not set ``DIRTY``. ``CORE_RESET`` and
 ``CORE_VALID`` show the state of the core, which an APB reset does not
@@ -552,6 +589,8 @@ Requests that meet
      - ``DIRTY`` is cleared, and the transfer that follows the reset delivers the registers.
    * - Configuration written but not applied, then a core reset
      - ``DIRTY`` is set, so the core gets no configuration, and the lanes stay closed, until the next apply.
+   * - A configuration write just after a core reset alone ends, with ``DIRTY`` low
+     - The register file sees the core out of reset at the second ``pclk`` edge after the core leaves reset, when ``CORE_RESET`` clears. A write that completes by the cycle after that edge goes first: it sets ``DIRTY``, no reload starts, ``CTRL`` reads ``DIRTY`` without ``CORE_VALID``, and the lanes stay closed until an apply. A write still open in that cycle, or started during the reload, waits for the reload of the previous values, and ``CTRL`` then reads ``DIRTY`` and ``CORE_VALID``. Either way the next apply delivers the written value.
    * - An apply while a lane is in the middle of a map
      - That map keeps the settings it copied at its cell 0. The lane's next map uses the new settings, if the transfer ended before its cell 0 was accepted.
    * - ``det_tready`` falls while a lane finishes a map

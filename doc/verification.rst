@@ -140,6 +140,138 @@ simulation shifts each of the eight chains through its length, and the
 four-state simulation finds every control output known after reset, with
 ``scan_out`` low.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 is verified on the copy that ``make floor-src`` builds from
+release 1.0's sources and the patches in ``eco/``. The copy's model adds
+``FLOOR`` to the configuration, and its generator writes ``FLOOR`` into bits
+47:32 of each map's ``K`` word, which are 0 in every release 1.0 case. Run on
+release 1.0's cases, the copy's generator reproduces every file byte for byte
+(``make floor-model-check``). ``model/check_model.py`` adds three maps with a
+floor (above the noise, on a tie value, and at 0xFFFF), and was seen to fail
+on a model that reports ``T`` instead of ``max(T, FLOOR)``.
+
+The copy's testbench holds ``FLOOR`` in its register model, writes it from
+the case when it changes, reads it with every other register, and probes
+0x048 instead of 0x044 as an unlisted address. Every release 1.0 run reads
+its release 1.0 case unchanged, so with ``FLOOR`` at 0 each record and each
+register read must equal release 1.0's. The sign-off command allows twelve
+runs, so ``floor`` replaces ``idle`` in the copy's list and begins with the
+idle run's quiet stretch. ``+test=idle`` stays in the bench for the power
+flow.
+
+``make floor-cases`` generates the ``floor`` case in the copy. It has eight
+phases of one map per lane. Phases 0 and 1 have 12 rows of noise from 1,000
+to 1,255 (``T`` about 1,280) with targets, and the later phases have six rows
+of zeros with clusters and targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``FLOOR``
+     - Stimulus
+     - Checks beyond the records
+   * - 0
+     - 2,400
+     - targets from 1,300 to 4,000, at ``FLOOR`` and ``FLOOR`` + 1, and strong targets beside a bright block that lifts ``T`` above ``FLOOR``
+     - the generator requires at least 20 detections removed, 20 kept with the field at ``FLOOR`` and 2 with ``T`` above it
+   * - 1
+     - 0xFFFF
+     - targets up to 0xFFFF, applied while phase 0 streams, with a ``FLOOR`` write of 0x8000 that meets the transfer
+     - the write waits and stays out of the transfer, no detection, ``DETECTIONS`` 0
+   * - 2
+     - 1,100
+     - applied while phase 1 streams
+     - status registers read before the APB reset in this map
+   * - 3
+     - 1,100, not applied
+     - ``presetn`` alone in phase 2's map, with a ``FLOOR`` read as the first access
+     - ``FLOOR`` and every register read their reset values, and the lanes keep the core's floor
+   * - 4
+     - 1,150 with the reset values
+     - a second ``presetn`` in phase 3's map with a ``FLOOR`` write as the first access, then ``APPLY``
+     - ``DIRTY`` after the write, phase 3 unchanged by the apply
+   * - 5
+     - 1,200
+     - applied while phase 4 streams, then ``rst_n`` alone at cell 4,000
+     - records before the reset form a prefix
+   * - 6
+     - 1,200, not applied
+     - a ``FLOOR`` read in the first ``pclk`` cycle after the core leaves reset
+     - ``FLOOR`` unchanged, and the reload after the reset delivers it
+   * - 7
+     - 0
+     - ``rst_n`` alone twice between maps, each time with a ``FLOOR`` write after the core leaves reset and then ``APPLY``
+     - a write in the first ``pclk`` cycle completes before the reload, with ``CTRL`` at ``DIRTY`` and the lanes closed, and a write three cycles later waits for the reload, with ``CTRL`` at ``DIRTY`` and ``CORE_VALID``
+
+The generator also refuses the case unless phase 1 has detections at 0xFFFF
+and from 0x8000 without its floor, phases 2 to 6 report differently without
+their floor, phase 3 differs under the reset values, and each apply changes
+what some lane reports. The run takes about 85,000 cycles and 2 s.
+
+Each check was seen to fail on a copy with one planted fault
+(``make floor-faults``, which also requires the unchanged copy to pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Run
+     - First failure
+   * - ``FLOOR`` resets to 1
+     - ``workload``
+     - ``FLOOR`` reads 0x00000001 at reset
+   * - the decision compares ``P`` with ``max(T, FLOOR)`` on 16 bits
+     - ``weights``
+     - map 0 of lane 1 reports a cell whose threshold exceeds 16 bits
+   * - ``P`` equal to ``FLOOR`` is detected
+     - ``floor``
+     - map 0 gains a detection of power 2,400
+   * - the record carries ``T``
+     - ``floor``
+     - map 0 record 0 has threshold 1,283 for 2,400
+   * - ``FLOOR`` compared on 15 bits
+     - ``floor``
+     - map 1 has a detection of power 34,329
+   * - the decision takes the core's floor, not the lane's copy
+     - ``floor``
+     - map 0 loses its detections when 0xFFFF is applied
+   * - a ``FLOOR`` write does not wait for a transfer
+     - ``floor``
+     - the write during the transfer ends without waiting
+   * - a ``FLOOR`` write does not set ``DIRTY``
+     - ``floor``
+     - ``CTRL`` reads 0x8 after the held write
+   * - ``FLOOR`` keeps its value through an APB reset
+     - ``floor``
+     - the first access after the reset reads 1,100
+   * - an APB reset raises the transfer request
+     - ``floor``
+     - map 3 reports threshold 0 where the kept floor gives 1,100
+   * - the lanes take ``FLOOR`` from the register file
+     - ``floor``
+     - map 1 has a detection with threshold 0x8000, the held write's value
+   * - a core reset clears ``FLOOR``
+     - ``floor``
+     - the read in the first cycle after the core reset returns 0 instead of 1,200
+
+``signoff run signoff/saluda_cfar_floor.toml -j 4 --only
+lock,design,bench,coverage,mutants`` passes on the copy. The runs take 50 s
+together, ``workload`` measures 263,199 cycles, all runs cover 614 of 614
+lines and 263 of 263 branches with the same exclusion as release 1.0, and the
+mutant check catches 28 of 30 over all modules and 18 of 20 in control logic.
+The four survivors are those of release 1.0's table, and the draw holds no
+mutant in the floor logic, which the planted faults cover instead.
+
+``make floor-unit`` runs the unit benches on the copy. The lane bench gives
+its second setting a floor of 40,000, which keeps 5 of the 14 detections of
+its map and was seen to fail on a decision without the floor, and the core
+bench reads ``FLOOR`` at reset, after a write and after an APB reset. The
+power flow's runs (``workload``, ``partial``, ``idle``) give their windows on
+the copy's synthesized netlist with ``FLOOR`` at 0.
+
 Not covered
 -----------
 
