@@ -1,0 +1,47 @@
+# Release 1.1 ECO on release 1.0's final database: the patch computed from the
+# copy's netlist, then its cells placed among the locked start cells.
+FLOOR_REPORTS := $(FLOOR_BUILD)/reports
+FLOOR_LOGS := $(FLOOR_BUILD)/logs
+FLOOR_START := $(BUILD)/6_final.odb
+FLOOR_START_DEF := $(BUILD)/6_final.def
+FLOOR_PATCH := $(FLOOR_BUILD)/floor_patch.json
+FLOOR_LIBERTY = $(SYNTH_LIBS) $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*))
+FLOOR_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+FLOOR_OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: floor-patch floor-eco-place
+floor-patch: $(FLOOR_BUILD)/7_1_patch.odb
+floor-eco-place: $(FLOOR_BUILD)/7_2_place.odb
+
+$(eval $(call stamp,floor_patch,flow/floor_patch.py flow/settings/scan.tcl $(FLOOR_START_DEF) $(FLOOR_BUILD)/1_synth.v))
+$(eval $(call stamp,floor_eco_patch,$(SETTINGS_FINISH) flow/floor_eco.tcl $(FLOOR_PATCH) $(FLOOR_START)))
+$(eval $(call stamp,floor_eco_place,$(SETTINGS_FINISH) flow/floor_eco.tcl $(FLOOR_BUILD)/7_1_patch.odb))
+$(STAMPS)/floor_patch.md5: $(FLOOR_START_DEF) $(FLOOR_BUILD)/1_synth.v
+$(STAMPS)/floor_eco_patch.md5: $(FLOOR_PATCH) $(FLOOR_START)
+$(STAMPS)/floor_eco_place.md5: $(FLOOR_BUILD)/7_1_patch.odb
+
+$(FLOOR_PATCH): $(STAMPS)/floor_patch.md5 | $(SYNTH_LIBS)
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	$(PYTHON) flow/floor_patch.py --def $(FLOOR_START_DEF) --netlist $(FLOOR_BUILD)/1_synth.v \
+	  --liberty $(FLOOR_LIBERTY) --lef $(FLOOR_LEFS) --scan-settings flow/settings/scan.tcl \
+	  --json $@ --report $(FLOOR_REPORTS)/floor_patch.txt > $(FLOOR_LOGS)/7_0_floor_patch.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_0_floor_patch.log; exit 1; }
+	@grep -E '^floor_patch: (endpoints|[0-9]+ patch|patched)' $(FLOOR_LOGS)/7_0_floor_patch.log
+
+$(FLOOR_BUILD)/7_1_patch.odb: $(STAMPS)/floor_eco_patch.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	FLOOR_STEP=patch INPUT_DB=$(FLOOR_START) FLOOR_PATCH=$(FLOOR_PATCH) OUTPUT_DB=$@ REPORT_DIR=$(FLOOR_REPORTS) \
+	  $(FLOOR_OPENROAD) flow/floor_eco.tcl > $(FLOOR_LOGS)/7_1_patch.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_1_patch.log; exit 1; }
+	@grep -E '^floor (patch|note)' $(FLOOR_LOGS)/7_1_patch.log
+
+# also writes the placed netlist and the scan chain report
+$(FLOOR_BUILD)/7_2_place.odb: $(STAMPS)/floor_eco_place.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	FLOOR_STEP=place INPUT_DB=$(FLOOR_BUILD)/7_1_patch.odb FLOOR_PATCH=$(FLOOR_PATCH) OUTPUT_DB=$@ REPORT_DIR=$(FLOOR_REPORTS) \
+	  $(FLOOR_OPENROAD) flow/floor_eco.tcl > $(FLOOR_LOGS)/7_2_place.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_2_place.log; exit 1; }
+	@grep -E '^floor (place|scan)' $(FLOOR_LOGS)/7_2_place.log
+
+$(FLOOR_BUILD)/7_2_place.v $(FLOOR_REPORTS)/scan_chains.txt: $(FLOOR_BUILD)/7_2_place.odb
