@@ -9,6 +9,7 @@ import math
 import os
 import random
 import re
+import subprocess
 import sys
 import time
 
@@ -62,6 +63,9 @@ def parse_cell(name, body):
         elif direction.group(1) == 'output':
             function = re.search(r'\bfunction\s*:\s*"([^"]*)"', group)
             cell.outputs[pin] = function.group(1) if function else None
+    # a macro's outputs have no function: it is a black box like a register
+    if not cell.sequential and any(function is None for function in cell.outputs.values()):
+        cell.sequential = True
     return cell
 
 
@@ -376,7 +380,8 @@ def read_lef_sizes(paths):
 # simulation
 
 class Simulator:
-    def __init__(self, netlist, cells, width, held):
+    def __init__(self, netlist, cells, width, held, directed=None):
+        self.directed = directed
         self.netlist = netlist
         self.cells = cells
         self.width = width
@@ -434,6 +439,8 @@ class Simulator:
         return order
 
     def random_value(self, seed, key):
+        if self.directed is not None:
+            return self.directed.get(key, 0)
         generator = random.Random('%s/%s' % (seed, key))
         return generator.getrandbits(self.width)
 
@@ -463,16 +470,16 @@ class Simulator:
             if not self.is_source(master):
                 continue
             cell = self.cells.get(master)
-            if cell is None or not cell.outputs:
-                for pin, net in pins.items():
-                    if net is not None and (cell is None or base_pin(pin) not in dict(cell.inputs)):
-                        values[net] = self.random_value(seed, 'macro/%s/%s' % (name, pin))
+            if cell is None:
+                if any(net is not None for net in pins.values()):
+                    raise ValueError('simulation: no model of %s' % master)
                 continue
             function = self.state_function(master)
             if function is None:
-                for pin in cell.outputs:
-                    if pins.get(pin) is not None:
-                        values[pins[pin]] = self.random_value(seed, 'clock/%s/%s' % (name, pin))
+                inputs = dict(cell.inputs)
+                for pin, net in pins.items():
+                    if net is not None and base_pin(pin) not in inputs:
+                        values[net] = self.random_value(seed, 'source/%s/%s' % (name, pin))
                 continue
             next_state, arguments, outputs = function
             state = self.random_value(seed, 'register/' + name)
@@ -504,6 +511,46 @@ def signatures(simulator, seed, passes):
             ones[net] += value.bit_count()
     total = simulator.width * passes
     return {net: (digests[net], ones[net]) for net in digests}, total
+
+
+def with_directed(random_signatures, simulator):
+    """signatures extended by the directed vectors"""
+    values = simulator.run('directed')
+    result = {}
+    for net, (digest, ones) in random_signatures.items():
+        value = values.get(net, 0)
+        result[net] = (hash((digest, value)), ones + value.bit_count())
+    return result
+
+
+def perturbed(pattern, count, seed):
+    """a counterexample and count - 1 neighbours of it, each input flipped with a probability of 1/32"""
+    directed = {}
+    everything = (1 << count) - 1
+    for key, bit in pattern.items():
+        generator = random.Random('%s/%s' % (seed, key))
+        flips = everything
+        for _ in range(5):
+            flips &= generator.getrandbits(count)
+        directed[key] = ((everything if bit else 0) ^ flips) & ~1 | bit
+    return directed
+
+
+def apply_patch(database, patch, cells):
+    patched = Netlist()
+    patched.insts = dict(database.insts)
+    patched.ports = database.ports
+    for cell in patch['cells']:
+        patched.insts[cell['name']] = (cell['master'], dict(cell['pins']))
+    for rewire in patch['rewires']:
+        master, pins = patched.insts[rewire['inst']]
+        pins = dict(pins)
+        pins[rewire['pin']] = rewire['net']
+        patched.insts[rewire['inst']] = (master, pins)
+    for name in patch['dead']:
+        del patched.insts[name]
+    patched.index(cells)
+    return patched
 
 
 # helpers on the database
@@ -693,427 +740,473 @@ def run(arguments):
     say('%d vectors, %d and %d nets simulated' % (total, len(database_signatures), len(copy_signatures)))
     rare_count = arguments.rare
 
-    def reliable(signature):
-        return min(signature[1], total - signature[1]) >= rare_count
+    def compute(database_signatures, copy_signatures, total):
+        def reliable(signature):
+            return min(signature[1], total - signature[1]) >= rare_count
 
-    # endpoints
-    excluded = [r'scan_out(\[|$)']
-    database_endpoints = endpoints(database, cells, excluded)
-    copy_endpoints = endpoints(copy, cells, excluded)
-    changed = []
-    new_endpoints = []
-    for key, (inst, pin, net) in sorted(copy_endpoints.items()):
-        if key not in database_endpoints:
-            if inst is None or inst in database.insts:
-                raise SystemExit('floor_patch: endpoint %s of the copy has no match in the start' % key)
-            new_endpoints.append(key)
-            continue
-        start_net = database_endpoints[key][2]
-        if copy_signatures.get(net, (0, 0))[0] != database_signatures.get(start_net, (0, 0))[0]:
-            changed.append(key)
-    lost = sorted(set(database_endpoints) - set(copy_endpoints))
-    if lost:
-        raise SystemExit('floor_patch: start endpoints missing in the copy: %s' % ', '.join(lost[:10]))
-    new_registers = sorted({copy_endpoints[key][0] for key in new_endpoints})
-    say('%d endpoints compared, %d changed, %d new cells with %d inputs' %
-        (len(copy_endpoints), len(changed), len(new_registers), len(new_endpoints)))
-
-    # signature index of the start, clock nets left out
-    by_signature = collections.defaultdict(list)
-    for net, signature in database_signatures.items():
-        if net in design.clock_nets or net.startswith('<const') or not reliable(signature):
-            continue
-        if net not in database.drivers:
-            continue
-        by_signature[signature[0]].append(net)
-
-    # cone walk in the copy
-    resolved = {}
-    patch_cells = []
-    reasons = {}
-
-    def named_candidates(net):
-        return sorted({tree_net for tree_net, inverted in design.tree(net) if not inverted and tree_net not in design.clock_nets})
-
-    def resolve(net):
-        while True:
-            driver = copy.drivers.get(net)
-            if driver is not None and driver[0] is not None and copy.insts[driver[0]][0] == '<buffer>':
-                net = copy.insts[driver[0]][1]['A']
+        # endpoints
+        excluded = [r'scan_out(\[|$)']
+        database_endpoints = endpoints(database, cells, excluded)
+        copy_endpoints = endpoints(copy, cells, excluded)
+        changed = []
+        new_endpoints = []
+        for key, (inst, pin, net) in sorted(copy_endpoints.items()):
+            if key not in database_endpoints:
+                if inst is None or inst in database.insts:
+                    raise SystemExit('floor_patch: endpoint %s of the copy has no match in the start' % key)
+                new_endpoints.append(key)
                 continue
-            break
-        if net in resolved:
-            return resolved[net]
-        if net.startswith('<const'):
-            resolved[net] = ('constant', net[-2])
-            return resolved[net]
-        driver = copy.drivers.get(net)
-        if driver is None:
-            raise SystemExit('floor_patch: net %s of the copy has no driver' % net)
-        inst, pin = driver
-        if inst is None:
-            start_net = database.ports[pin][1]
-            resolved[net] = ('reuse', named_candidates(start_net), 'port ' + pin)
-            return resolved[net]
-        master = copy.insts[inst][0]
-        cell = cells.get(master)
-        if cell is None or cell.sequential:
-            if inst in database.insts:
-                start_net = database.insts[inst][1].get(pin)
-                if start_net is None:
-                    raise SystemExit('floor_patch: %s/%s is unconnected in the start' % (inst, pin))
-                resolved[net] = ('reuse', named_candidates(start_net), 'output of ' + inst)
-            else:
-                resolved[net] = ('new', 'floor_net_%d' % len(resolved), None)
-            return resolved[net]
-        signature = copy_signatures[net]
-        if reliable(signature) and signature[0] in by_signature:
-            candidates = set()
-            for start_net in by_signature[signature[0]]:
-                candidates.update(named_candidates(start_net))
-            resolved[net] = ('reuse', sorted(candidates), 'signature')
-            return resolved[net]
-        resolved[net] = ('new', 'floor_net_%d' % len(resolved), None)
-        patch_cells.append(inst)
-        for input_pin, _ in cell.inputs:
-            input_net = copy.insts[inst][1].get(input_pin)
-            if input_net is None:
-                raise SystemExit('floor_patch: %s/%s is unconnected in the copy' % (inst, input_pin))
-            resolve(input_net)
-        return resolved[net]
+            start_net = database_endpoints[key][2]
+            if copy_signatures.get(net, (0, 0))[0] != database_signatures.get(start_net, (0, 0))[0]:
+                changed.append(key)
+        lost = sorted(set(database_endpoints) - set(copy_endpoints))
+        if lost:
+            raise SystemExit('floor_patch: start endpoints missing in the copy: %s' % ', '.join(lost[:10]))
+        new_registers = sorted({copy_endpoints[key][0] for key in new_endpoints})
+        say('%d endpoints compared, %d changed, %d new cells with %d inputs' %
+            (len(copy_endpoints), len(changed), len(new_registers), len(new_endpoints)))
 
-    for key in changed + new_endpoints:
-        resolve(copy_endpoints[key][2])
-    say('%d patch cells' % len(patch_cells))
-
-    # new registers and gates, in the start's scan style
-    scan_swap = dict(zip(*[iter(read_tcl_setting(arguments.scan_settings, 'scan_swap'))] * 2))
-    chain_clocks = read_tcl_setting(arguments.scan_settings, 'chain_clocks')
-    scan_port = read_tcl_setting(arguments.scan_settings, 'scan_enable_port')[0]
-    gate_names = [name for name in new_registers if cells[copy.insts[name][0]].gate]
-    flop_names = [name for name in new_registers if name not in gate_names]
-
-    def copy_clock(inst):
-        """the start's root net of the gated clock that a new cell belongs to"""
-        net = copy.insts[inst][1]['CLK']
-        driver = copy.drivers[net]
-        if driver[0] is None:
-            return database.ports[driver[1]][1], driver[1], None
-        gate = driver[0]
-        if gate in database.insts:
-            return database.insts[gate][1]['GCLK'], clock_port(gate), gate
-        return None, clock_port(gate), gate
-
-    def clock_port(gate):
-        driver = copy.drivers[copy.insts[gate][1]['CLK']]
-        return driver[1] if driver[0] is None else clock_port(driver[0])
-
-    def leaves(root):
-        result = {}
-        for net, inverted in design.tree(root):
-            sinks = [inst for inst, pin in design.leaf_sinks(net) if inst is not None]
-            if sinks:
-                result[net] = sinks
-        return result
-
-    # where the endpoints of a new register lie in the start
-    def consumers(inst):
-        points = []
-        seen = set()
-        stack = [net for pin, net in copy.insts[inst][1].items() if base_pin(pin) in cells[copy.insts[inst][0]].outputs]
-        while stack:
-            net = stack.pop()
-            if net in seen:
+        # signature index of the start, clock nets left out
+        by_signature = collections.defaultdict(list)
+        for net, signature in database_signatures.items():
+            if net in design.clock_nets or net.startswith('<const') or not reliable(signature):
                 continue
-            seen.add(net)
-            for sink, pin in copy.sinks.get(net, []):
-                if sink is None:
+            if net not in database.drivers:
+                continue
+            by_signature[signature[0]].append(net)
+
+        # cone walk in the copy
+        resolved = {}
+        patch_cells = []
+        reasons = {}
+
+        def named_candidates(net):
+            return sorted({tree_net for tree_net, inverted in design.tree(net) if not inverted and tree_net not in design.clock_nets})
+
+        def resolve(net):
+            while True:
+                driver = copy.drivers.get(net)
+                if driver is not None and driver[0] is not None and copy.insts[driver[0]][0] == '<buffer>':
+                    net = copy.insts[driver[0]][1]['A']
                     continue
-                master = copy.insts[sink][0]
-                cell = cells.get(master)
-                if master == '<buffer>' or (cell is not None and not cell.sequential and cell.outputs):
-                    stack.extend(net for pin, net in copy.insts[sink][1].items()
-                                 if master == '<buffer>' and pin == 'Y' or cell is not None and pin in cell.outputs)
-                elif sink in database.insts:
-                    points.append(design.position(sink))
-        return centroid(points)
-
-    def siblings_centroid(inst):
-        name = stem(inst)
-        return centroid([design.position(other) for other in database.insts
-                         if stem(other) == name and other != inst])
-
-    placements = {}
-    clock_nets = {}
-    reasons = {}
-    leaf_load = collections.Counter()
-
-    def join_tree(inst, root, desired, reason):
-        tree_leaves = leaves(root)
-        name = stem(inst)
-        ranked = []
-        for net, sinks in tree_leaves.items():
-            family = [sink for sink in sinks if stem(sink) == name] or sinks
-            nearest = min(family, key=lambda sink: distance(design.position(sink), desired))
-            ranked.append((leaf_load[net] >= arguments.leaf_sinks, not any(stem(sink) == name for sink in sinks),
-                           distance(design.position(nearest), desired), net, nearest))
-        if not ranked:
-            raise SystemExit('floor_patch: the clock of %s has no leaf in the start' % inst)
-        ranked.sort()
-        _, _, _, net, nearest = ranked[0]
-        leaf_load[net] += 1
-        clock_nets[inst] = net
-        placements[inst] = design.position(nearest)
-        reasons[inst] = '%s, on clock leaf %s beside %s' % (reason, net, nearest)
-
-    for inst in gate_names:
-        flops = [name for name in flop_names if copy.drivers[copy.insts[name][1]['CLK']][0] == inst]
-        desired = centroid([consumers(flop) or siblings_centroid(flop) for flop in flops])
-        root, port, _ = copy_clock(inst)
-        join_tree(inst, root, desired, 'new clock gate of %d registers' % len(flops))
-    for inst in flop_names:
-        root, port, gate = copy_clock(inst)
-        if root is None:
-            clock_nets[inst] = 'floor_clock_' + gate
-            placements[inst] = placements[gate]
-            reasons[inst] = 'new register on the new gate %s' % gate
-            continue
-        desired = consumers(inst) or siblings_centroid(inst)
-        join_tree(inst, root, desired, 'new register')
-
-    # patch cells lie at the centroid of what they drive
-    endpoint_positions = {}
-    for key in changed:
-        inst, pin, net = database_endpoints[key]
-        endpoint_positions[key] = design.pin_position(inst, pin)
-    patch_set = set(patch_cells)
-
-    def sink_points(net, depth=0):
-        points = []
-        for sink, pin in copy.sinks.get(net, []):
-            key = '%s/%s' % (sink, pin) if sink is not None else 'port/' + pin
-            if key in endpoint_positions:
-                points.append(endpoint_positions[key])
-            elif sink in placements:
-                points.append(placements[sink])
-            elif sink in patch_set:
-                points.append(place_patch(sink))
-            elif sink is not None and copy.insts[sink][0] == '<buffer>':
-                points.extend(sink_points(copy.insts[sink][1]['Y']))
-        return points
-
-    def place_patch(inst):
-        if inst not in placements:
-            placements[inst] = None
-            cell = cells[copy.insts[inst][0]]
-            points = []
-            for pin in cell.outputs:
-                points.extend(sink_points(copy.insts[inst][1][pin]))
-            placements[inst] = centroid(points)
-        return placements[inst]
-
-    for inst in patch_cells:
-        if place_patch(inst) is None:
-            raise SystemExit('floor_patch: patch cell %s drives nothing that has a place' % inst)
-
-    # the nearest buffered copy of each reused net
-    reused = collections.Counter()
-
-    def connection(net, point):
-        while True:
+                break
+            if net in resolved:
+                return resolved[net]
+            if net.startswith('<const'):
+                resolved[net] = ('constant', net[-2])
+                return resolved[net]
             driver = copy.drivers.get(net)
-            if driver is not None and driver[0] is not None and copy.insts[driver[0]][0] == '<buffer>':
-                net = copy.insts[driver[0]][1]['A']
-                continue
-            break
-        kind = resolved[net]
-        if kind[0] == 'new':
-            return kind[1]
-        if kind[0] == 'constant':
-            return '<const%s>' % kind[1]
-        candidates = kind[1]
-        if not candidates:
-            raise SystemExit('floor_patch: no start net for %s' % net)
-        leaves_only = [candidate for candidate in candidates if not design.has_buffer_sink(candidate)] or candidates
-        best = min(leaves_only, key=lambda candidate: (design.net_distance(candidate, point), candidate))
-        reused[(best, kind[2])] += 1
-        return best
-
-    scan_leaves = [net for net, inverted in design.tree(database.ports[scan_port][1]) if not inverted
-                   and any(pin == 'SE' for inst, pin in design.leaf_sinks(net))]
-
-    def scan_enable(point):
-        return min(scan_leaves, key=lambda net: (design.net_distance(net, point), net))
-
-    new_cells = []
-    for inst in gate_names + flop_names + patch_cells:
-        master, pins = copy.insts[inst]
-        cell = cells[master]
-        connections = {}
-        point = placements[inst]
-        for pin, net in sorted(pins.items()):
-            if net is None:
-                continue
-            if pin in cell.outputs:
-                connections[pin] = resolved[net][1] if net in resolved else None
-                if connections[pin] is None:
-                    connections[pin] = 'floor_net_%s' % len(resolved)
-                    resolved[net] = ('new', connections[pin], None)
-            elif pin in cell.clocks:
-                connections[pin] = clock_nets[inst]
-            elif pin == 'SE':
-                connections[pin] = scan_enable(point)
-            else:
-                connections[pin] = connection(net, point)
-        kind = 'patch'
-        if inst in flop_names:
-            kind = 'register'
-            if master not in scan_swap:
-                raise SystemExit('floor_patch: no scan flop for %s' % master)
-            master = scan_swap[master]
-            connections['SE'] = scan_enable(point)
-            reason = reasons[inst]
-        elif inst in gate_names:
-            kind = 'gate'
-            connections['GCLK'] = 'floor_clock_' + inst
-            reason = reasons[inst]
-        else:
-            reason = 'patch cell'
-        name = inst if kind != 'patch' else 'floor_patch_%d' % len(new_cells)
-        new_cells.append({'name': name, 'copy_name': inst, 'master': master, 'kind': kind,
-                          'x': round(point[0], 3), 'y': round(point[1], 3), 'pins': connections, 'reason': reason})
-
-    # changed endpoints are rewired at the head of their own buffer chain
-    rewires = []
-    for key in changed:
-        inst, pin, net = database_endpoints[key]
-        head = (inst, pin)
-        while True:
-            head_net = database.pin_net.get(head) if head[0] is not None else database.ports[head[1]][1]
-            driver = database.drivers.get(head_net)
-            if driver is None or driver[0] is None or len(database.sinks.get(head_net, [])) != 1:
-                break
-            cell = design.cell(driver[0])
-            if not is_buffer(cell):
-                break
-            head = (driver[0], cell.inputs[0][0])
-        point = design.pin_position(*head)
-        target = connection(copy_endpoints[key][2], point)
-        rewires.append({'endpoint': key, 'inst': head[0], 'pin': head[1], 'net': target,
-                        'old_net': database.pin_net.get(head) if head[0] is not None else database.ports[head[1]][1]})
-        if head[0] is None:
-            raise SystemExit('floor_patch: output port %s changes, which this script does not rewire' % head[1])
-
-    # scan chains of the start
-    scan_masters = set(scan_swap.values())
-    scan_in_port = read_tcl_setting(arguments.scan_settings, 'scan_in_port')[0]
-
-    def scan_source(net):
-        while True:
-            driver = database.drivers.get(net)
             if driver is None:
-                return None, None
+                raise SystemExit('floor_patch: net %s of the copy has no driver' % net)
+            inst, pin = driver
+            if inst is None:
+                start_net = database.ports[pin][1]
+                resolved[net] = ('reuse', named_candidates(start_net), 'port ' + pin)
+                return resolved[net]
+            master = copy.insts[inst][0]
+            cell = cells.get(master)
+            if cell is None or cell.sequential:
+                if inst in database.insts:
+                    start_net = database.insts[inst][1].get(pin)
+                    if start_net is None:
+                        raise SystemExit('floor_patch: %s/%s is unconnected in the start' % (inst, pin))
+                    resolved[net] = ('reuse', named_candidates(start_net), 'output of ' + inst)
+                else:
+                    resolved[net] = ('new', 'floor_net_%d' % len(resolved), None)
+                return resolved[net]
+            signature = copy_signatures[net]
+            if reliable(signature) and signature[0] in by_signature:
+                candidates = set()
+                for start_net in by_signature[signature[0]]:
+                    candidates.update(named_candidates(start_net))
+                resolved[net] = ('reuse', sorted(candidates), 'signature')
+                return resolved[net]
+            resolved[net] = ('new', 'floor_net_%d' % len(resolved), None)
+            patch_cells.append(inst)
+            for input_pin, _ in cell.inputs:
+                input_net = copy.insts[inst][1].get(input_pin)
+                if input_net is None:
+                    raise SystemExit('floor_patch: %s/%s is unconnected in the copy' % (inst, input_pin))
+                resolve(input_net)
+            return resolved[net]
+
+        for key in changed + new_endpoints:
+            resolve(copy_endpoints[key][2])
+        say('%d patch cells' % len(patch_cells))
+
+        # new registers and gates, in the start's scan style
+        scan_swap = dict(zip(*[iter(read_tcl_setting(arguments.scan_settings, 'scan_swap'))] * 2))
+        chain_clocks = read_tcl_setting(arguments.scan_settings, 'chain_clocks')
+        scan_port = read_tcl_setting(arguments.scan_settings, 'scan_enable_port')[0]
+        gate_names = [name for name in new_registers if cells[copy.insts[name][0]].gate]
+        flop_names = [name for name in new_registers if name not in gate_names]
+
+        def copy_clock(inst):
+            """the start's root net of the gated clock that a new cell belongs to"""
+            net = copy.insts[inst][1]['CLK']
+            driver = copy.drivers[net]
             if driver[0] is None:
-                return None, driver[1]
-            cell = design.cell(driver[0])
-            if is_buffer(cell):
-                net = database.insts[driver[0]][1][cell.inputs[0][0]]
+                return database.ports[driver[1]][1], driver[1], None
+            gate = driver[0]
+            if gate in database.insts:
+                return database.insts[gate][1]['GCLK'], clock_port(gate), gate
+            return None, clock_port(gate), gate
+
+        def clock_port(gate):
+            driver = copy.drivers[copy.insts[gate][1]['CLK']]
+            return driver[1] if driver[0] is None else clock_port(driver[0])
+
+        def leaves(root):
+            result = {}
+            for net, inverted in design.tree(root):
+                sinks = [inst for inst, pin in design.leaf_sinks(net) if inst is not None]
+                if sinks:
+                    result[net] = sinks
+            return result
+
+        # where the endpoints of a new register lie in the start
+        def consumers(inst):
+            points = []
+            seen = set()
+            stack = [net for pin, net in copy.insts[inst][1].items() if base_pin(pin) in cells[copy.insts[inst][0]].outputs]
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for sink, pin in copy.sinks.get(net, []):
+                    if sink is None:
+                        continue
+                    master = copy.insts[sink][0]
+                    cell = cells.get(master)
+                    if master == '<buffer>' or (cell is not None and not cell.sequential and cell.outputs):
+                        stack.extend(net for pin, net in copy.insts[sink][1].items()
+                                     if master == '<buffer>' and pin == 'Y' or cell is not None and pin in cell.outputs)
+                    elif sink in database.insts:
+                        points.append(design.position(sink))
+            return centroid(points)
+
+        def siblings_centroid(inst):
+            name = stem(inst)
+            return centroid([design.position(other) for other in database.insts
+                             if stem(other) == name and other != inst])
+
+        placements = {}
+        clock_nets = {}
+        reasons = {}
+        leaf_load = collections.Counter()
+
+        def join_tree(inst, root, desired, reason):
+            tree_leaves = leaves(root)
+            name = stem(inst)
+            ranked = []
+            for net, sinks in tree_leaves.items():
+                family = [sink for sink in sinks if stem(sink) == name] or sinks
+                nearest = min(family, key=lambda sink: distance(design.position(sink), desired))
+                ranked.append((leaf_load[net] >= arguments.leaf_sinks, not any(stem(sink) == name for sink in sinks),
+                               distance(design.position(nearest), desired), net, nearest))
+            if not ranked:
+                raise SystemExit('floor_patch: the clock of %s has no leaf in the start' % inst)
+            ranked.sort()
+            _, _, _, net, nearest = ranked[0]
+            leaf_load[net] += 1
+            clock_nets[inst] = net
+            placements[inst] = design.position(nearest)
+            reasons[inst] = '%s, on clock leaf %s beside %s' % (reason, net, nearest)
+
+        for inst in gate_names:
+            flops = [name for name in flop_names if copy.drivers[copy.insts[name][1]['CLK']][0] == inst]
+            desired = centroid([consumers(flop) or siblings_centroid(flop) for flop in flops])
+            root, port, _ = copy_clock(inst)
+            join_tree(inst, root, desired, 'new clock gate of %d registers' % len(flops))
+        for inst in flop_names:
+            root, port, gate = copy_clock(inst)
+            if root is None:
+                clock_nets[inst] = 'floor_clock_' + gate
+                placements[inst] = placements[gate]
+                reasons[inst] = 'new register on the new gate %s' % gate
                 continue
-            return driver[0], None
+            desired = consumers(inst) or siblings_centroid(inst)
+            join_tree(inst, root, desired, 'new register')
 
-    following = {}
-    for inst, (master, pins) in database.insts.items():
-        if master in scan_masters and pins.get('SI') is not None:
-            source, port = scan_source(pins['SI'])
-            following[source if source is not None else port] = (inst, pins['SI'])
-    chains = []
-    for index, clock in enumerate(chain_clocks):
-        start = '%s[%d]' % (scan_in_port, index)
-        flops = []
-        links = []
-        current = start
-        while current in following:
-            inst, link_net = following[current]
-            flops.append(inst)
-            links.append((current, inst, link_net))
-            current = inst
-        chains.append({'index': index, 'clock': clock, 'flops': flops, 'links': links})
-    say('start chains: %s' % ' '.join(str(len(chain['flops'])) for chain in chains))
+        # patch cells lie at the centroid of what they drive
+        endpoint_positions = {}
+        for key in changed:
+            inst, pin, net = database_endpoints[key]
+            endpoint_positions[key] = design.pin_position(inst, pin)
+        patch_set = set(patch_cells)
 
-    # each new register joins a chain of its own clock near it, keeping lengths even
-    added = collections.Counter()
-    groups = collections.defaultdict(list)
-    for inst in flop_names:
-        _, port, _ = copy_clock(inst)
-        options = [chain for chain in chains if chain['clock'] == port]
-        if not options:
-            raise SystemExit('floor_patch: no chain on %s for %s' % (port, inst))
-        shortest = min(len(chain['flops']) + added[chain['index']] for chain in options)
+        def sink_points(net, depth=0):
+            points = []
+            for sink, pin in copy.sinks.get(net, []):
+                key = '%s/%s' % (sink, pin) if sink is not None else 'port/' + pin
+                if key in endpoint_positions:
+                    points.append(endpoint_positions[key])
+                elif sink in placements:
+                    points.append(placements[sink])
+                elif sink in patch_set:
+                    points.append(place_patch(sink))
+                elif sink is not None and copy.insts[sink][0] == '<buffer>':
+                    points.extend(sink_points(copy.insts[sink][1]['Y']))
+            return points
 
-        def cost(chain):
-            nearest = min(distance(design.position(flop), placements[inst]) for flop in chain['flops'])
-            return (len(chain['flops']) + added[chain['index']] - shortest > arguments.chain_spread, nearest)
-        chain = min(options, key=cost)
-        added[chain['index']] += 1
-        groups[(chain['index'], stem(inst))].append(inst)
-    insertions = []
-    for (index, _), flops in sorted(groups.items()):
-        chain = chains[index]
-        point = centroid([placements[flop] for flop in flops])
-        direct = [link for link in chain['links'] if link[0] in database.insts
-                  and database.insts[link[0]][1].get('QN') == link[2]
-                  and not any(link[0] == other['after'] or link[1] == other['before'] for other in insertions)]
-        after, before, link_net = min(direct, key=lambda link: distance(design.position(link[0]), point))
-        order = []
-        remaining = list(flops)
-        current = design.position(after)
-        while remaining:
-            nearest = min(remaining, key=lambda flop: (distance(placements[flop], current), flop))
-            remaining.remove(nearest)
-            order.append(nearest)
-            current = placements[nearest]
-        insertions.append({'chain': index, 'after': after, 'before': before, 'link_net': link_net, 'flops': order})
-    lengths = [len(chain['flops']) + added[chain['index']] for chain in chains]
-    say('patched chains: %s' % ' '.join(str(length) for length in lengths))
+        def place_patch(inst):
+            if inst not in placements:
+                placements[inst] = None
+                cell = cells[copy.insts[inst][0]]
+                points = []
+                for pin in cell.outputs:
+                    points.extend(sink_points(copy.insts[inst][1][pin]))
+                placements[inst] = centroid(points)
+            return placements[inst]
 
-    # gates left without a load once the endpoints are rewired
-    loads = collections.Counter()
-    for net, sinks in database.sinks.items():
-        loads[net] = len(sinks)
-    for rewire in rewires:
-        loads[rewire['old_net']] -= 1
-    for cell in new_cells:
-        for pin, net in cell['pins'].items():
-            if pin not in cells[cell['master']].outputs:
-                loads[net] += 1
-    dead = []
-    queue = [rewire['old_net'] for rewire in rewires]
-    while queue:
-        net = queue.pop()
-        if loads[net] > 0 or net in design.clock_nets:
-            continue
-        driver = database.drivers.get(net)
-        if driver is None or driver[0] is None or driver[0] in dead:
-            continue
-        cell = design.cell(driver[0])
-        if cell is None or cell.sequential or not cell.inputs:
-            continue
-        outputs = [database.insts[driver[0]][1].get(pin) for pin in cell.outputs]
-        if any(output is not None and loads[output] > 0 for output in outputs):
-            continue
-        dead.append(driver[0])
-        for pin, _ in cell.inputs:
-            input_net = database.insts[driver[0]][1].get(pin)
-            if input_net is not None:
-                loads[input_net] -= 1
-                queue.append(input_net)
-    say('%d start gates left without a load' % len(dead))
+        for inst in patch_cells:
+            if place_patch(inst) is None:
+                raise SystemExit('floor_patch: patch cell %s drives nothing that has a place' % inst)
+
+        # the nearest buffered copy of each reused net
+        reused = collections.Counter()
+
+        def connection(net, point):
+            while True:
+                driver = copy.drivers.get(net)
+                if driver is not None and driver[0] is not None and copy.insts[driver[0]][0] == '<buffer>':
+                    net = copy.insts[driver[0]][1]['A']
+                    continue
+                break
+            kind = resolved[net]
+            if kind[0] == 'new':
+                return kind[1]
+            if kind[0] == 'constant':
+                return '<const%s>' % kind[1]
+            candidates = kind[1]
+            if not candidates:
+                raise SystemExit('floor_patch: no start net for %s' % net)
+            leaves_only = [candidate for candidate in candidates if not design.has_buffer_sink(candidate)] or candidates
+            best = min(leaves_only, key=lambda candidate: (design.net_distance(candidate, point), candidate))
+            reused[(best, kind[2])] += 1
+            return best
+
+        scan_leaves = [net for net, inverted in design.tree(database.ports[scan_port][1]) if not inverted
+                       and any(pin == 'SE' for inst, pin in design.leaf_sinks(net))]
+
+        def scan_enable(point):
+            return min(scan_leaves, key=lambda net: (design.net_distance(net, point), net))
+
+        new_cells = []
+        for inst in gate_names + flop_names + patch_cells:
+            master, pins = copy.insts[inst]
+            cell = cells[master]
+            connections = {}
+            point = placements[inst]
+            for pin, net in sorted(pins.items()):
+                if net is None:
+                    continue
+                if pin in cell.outputs:
+                    connections[pin] = resolved[net][1] if net in resolved else None
+                    if connections[pin] is None:
+                        connections[pin] = 'floor_net_%s' % len(resolved)
+                        resolved[net] = ('new', connections[pin], None)
+                elif pin in cell.clocks:
+                    connections[pin] = clock_nets[inst]
+                elif pin == 'SE':
+                    connections[pin] = scan_enable(point)
+                else:
+                    connections[pin] = connection(net, point)
+            kind = 'patch'
+            if inst in flop_names:
+                kind = 'register'
+                if master not in scan_swap:
+                    raise SystemExit('floor_patch: no scan flop for %s' % master)
+                master = scan_swap[master]
+                connections['SE'] = scan_enable(point)
+                reason = reasons[inst]
+            elif inst in gate_names:
+                kind = 'gate'
+                connections['GCLK'] = 'floor_clock_' + inst
+                reason = reasons[inst]
+            else:
+                reason = 'patch cell'
+            name = inst if kind != 'patch' else 'floor_patch_%d' % len(new_cells)
+            new_cells.append({'name': name, 'copy_name': inst, 'master': master, 'kind': kind,
+                              'x': round(point[0], 3), 'y': round(point[1], 3), 'pins': connections, 'reason': reason})
+
+        # changed endpoints are rewired at the head of their own buffer chain
+        rewires = []
+        for key in changed:
+            inst, pin, net = database_endpoints[key]
+            head = (inst, pin)
+            while True:
+                head_net = database.pin_net.get(head) if head[0] is not None else database.ports[head[1]][1]
+                driver = database.drivers.get(head_net)
+                if driver is None or driver[0] is None or len(database.sinks.get(head_net, [])) != 1:
+                    break
+                cell = design.cell(driver[0])
+                if not is_buffer(cell):
+                    break
+                head = (driver[0], cell.inputs[0][0])
+            point = design.pin_position(*head)
+            target = connection(copy_endpoints[key][2], point)
+            rewires.append({'endpoint': key, 'inst': head[0], 'pin': head[1], 'net': target,
+                            'old_net': database.pin_net.get(head) if head[0] is not None else database.ports[head[1]][1]})
+            if head[0] is None:
+                raise SystemExit('floor_patch: output port %s changes, which this script does not rewire' % head[1])
+
+        # scan chains of the start
+        scan_masters = set(scan_swap.values())
+        scan_in_port = read_tcl_setting(arguments.scan_settings, 'scan_in_port')[0]
+
+        def scan_source(net):
+            while True:
+                driver = database.drivers.get(net)
+                if driver is None:
+                    return None, None
+                if driver[0] is None:
+                    return None, driver[1]
+                cell = design.cell(driver[0])
+                if is_buffer(cell):
+                    net = database.insts[driver[0]][1][cell.inputs[0][0]]
+                    continue
+                return driver[0], None
+
+        following = {}
+        for inst, (master, pins) in database.insts.items():
+            if master in scan_masters and pins.get('SI') is not None:
+                source, port = scan_source(pins['SI'])
+                following[source if source is not None else port] = (inst, pins['SI'])
+        chains = []
+        for index, clock in enumerate(chain_clocks):
+            start = '%s[%d]' % (scan_in_port, index)
+            flops = []
+            links = []
+            current = start
+            while current in following:
+                inst, link_net = following[current]
+                flops.append(inst)
+                links.append((current, inst, link_net))
+                current = inst
+            chains.append({'index': index, 'clock': clock, 'flops': flops, 'links': links})
+        say('start chains: %s' % ' '.join(str(len(chain['flops'])) for chain in chains))
+
+        # each new register joins a chain of its own clock near it, keeping lengths even
+        added = collections.Counter()
+        groups = collections.defaultdict(list)
+        for inst in flop_names:
+            _, port, _ = copy_clock(inst)
+            options = [chain for chain in chains if chain['clock'] == port]
+            if not options:
+                raise SystemExit('floor_patch: no chain on %s for %s' % (port, inst))
+            shortest = min(len(chain['flops']) + added[chain['index']] for chain in options)
+
+            def cost(chain):
+                nearest = min(distance(design.position(flop), placements[inst]) for flop in chain['flops'])
+                return (len(chain['flops']) + added[chain['index']] - shortest > arguments.chain_spread, nearest)
+            chain = min(options, key=cost)
+            added[chain['index']] += 1
+            groups[(chain['index'], stem(inst))].append(inst)
+        insertions = []
+        for (index, _), flops in sorted(groups.items()):
+            chain = chains[index]
+            point = centroid([placements[flop] for flop in flops])
+            direct = [link for link in chain['links'] if link[0] in database.insts
+                      and database.insts[link[0]][1].get('QN') == link[2]
+                      and not any(link[0] == other['after'] or link[1] == other['before'] for other in insertions)]
+            after, before, link_net = min(direct, key=lambda link: distance(design.position(link[0]), point))
+            order = []
+            remaining = list(flops)
+            current = design.position(after)
+            while remaining:
+                nearest = min(remaining, key=lambda flop: (distance(placements[flop], current), flop))
+                remaining.remove(nearest)
+                order.append(nearest)
+                current = placements[nearest]
+            insertions.append({'chain': index, 'after': after, 'before': before, 'link_net': link_net, 'flops': order})
+        lengths = [len(chain['flops']) + added[chain['index']] for chain in chains]
+        say('patched chains: %s' % ' '.join(str(length) for length in lengths))
+
+        # gates left without a load once the endpoints are rewired
+        loads = collections.Counter()
+        for net, sinks in database.sinks.items():
+            loads[net] = len(sinks)
+        for rewire in rewires:
+            loads[rewire['old_net']] -= 1
+        for cell in new_cells:
+            for pin, net in cell['pins'].items():
+                if pin not in cells[cell['master']].outputs:
+                    loads[net] += 1
+        dead = []
+        queue = [rewire['old_net'] for rewire in rewires]
+        while queue:
+            net = queue.pop()
+            if loads[net] > 0 or net in design.clock_nets:
+                continue
+            driver = database.drivers.get(net)
+            if driver is None or driver[0] is None or driver[0] in dead:
+                continue
+            cell = design.cell(driver[0])
+            if cell is None or cell.sequential or not cell.inputs:
+                continue
+            outputs = [database.insts[driver[0]][1].get(pin) for pin in cell.outputs]
+            if any(output is not None and loads[output] > 0 for output in outputs):
+                continue
+            dead.append(driver[0])
+            for pin, _ in cell.inputs:
+                input_net = database.insts[driver[0]][1].get(pin)
+                if input_net is not None:
+                    loads[input_net] -= 1
+                    queue.append(input_net)
+        say('%d start gates left without a load' % len(dead))
+
+        return {'changed': changed, 'copy_endpoints': copy_endpoints, 'flop_names': flop_names, 'gate_names': gate_names,
+                'new_cells': new_cells, 'rewires': rewires, 'insertions': insertions, 'lengths': lengths,
+                'chains': chains, 'dead': dead, 'reused': reused}
+
+    # refinement
+    # Random vectors rarely reach a full address decode, so a patch that they
+    # accept is proved by abc. Each counterexample then comes back with its
+    # neighbours as directed vectors, and the patch is computed again.
+    directed = {}
+    directed_count = 0
+    proved = False
+    for round_index in range(arguments.rounds):
+        if directed_count:
+            database_now = with_directed(database_signatures, Simulator(database, cells, directed_count, held, directed))
+            copy_now = with_directed(copy_signatures, Simulator(copy, cells, directed_count, held, directed))
+        else:
+            database_now, copy_now = database_signatures, copy_signatures
+        result = compute(database_now, copy_now, total + directed_count)
+        patch = {'cells': result['new_cells'], 'rewires': result['rewires'], 'dead': result['dead']}
+        proved, failing, pattern = formal(apply_patch(database, patch, cells), copy, cells, held,
+                                          os.path.join(arguments.formal_dir, 'round%d' % round_index))
+        say('round %d: %d changed endpoints, %d patch cells, proof %s' %
+            (round_index, len(result['changed']), sum(cell['kind'] == 'patch' for cell in result['new_cells']),
+             'passed' if proved else 'failed at %s' % ', '.join(failing[:6])))
+        if proved:
+            break
+        for key, value in perturbed(pattern, arguments.directed, '%s/round%d' % (arguments.seed, round_index)).items():
+            directed[key] = directed.get(key, 0) | value << directed_count
+        directed_count += arguments.directed
+    if not proved:
+        raise SystemExit('floor_patch: no proved patch after %d rounds' % arguments.rounds)
+    changed = result['changed']
+    copy_endpoints = result['copy_endpoints']
+    flop_names = result['flop_names']
+    gate_names = result['gate_names']
+    new_cells = result['new_cells']
+    rewires = result['rewires']
+    insertions = result['insertions']
+    lengths = result['lengths']
+    chains = result['chains']
+    dead = result['dead']
+    reused = result['reused']
 
     # patch file and report
     patch = {
         'start_def': os.path.abspath(arguments.def_file),
         'copy_netlist': os.path.abspath(arguments.netlist),
-        'vectors': total,
+        'vectors': total + directed_count,
+        'directed_vectors': directed_count,
+        'rounds': round_index + 1,
         'rare_count': int(rare_count),
         'changed': changed,
         'new_registers': flop_names,
@@ -1131,7 +1224,9 @@ def run(arguments):
     masters_count = collections.Counter(cell['master'] for cell in new_cells if cell['kind'] == 'patch')
     with open(arguments.report, 'w') as handle:
         handle.write('floor patch of %s from %s\n\n' % (os.path.basename(arguments.def_file), arguments.netlist))
-        handle.write('vectors %d, nets matched only with at least %d ones and zeros\n' % (total, int(rare_count)))
+        handle.write('vectors %d (%d directed), nets matched only with at least %d ones and zeros\n' %
+                     (total + directed_count, directed_count, int(rare_count)))
+        handle.write('proved equivalent to the copy by abc after %d rounds\n' % (round_index + 1))
         handle.write('endpoints compared %d, changed %d, new registers %d, new clock gates %d\n' %
                      (len(copy_endpoints), len(changed), len(flop_names), len(gate_names)))
         handle.write('patch cells %d, reused start nets %d, start gates left without a load %d\n\n' %
@@ -1158,24 +1253,235 @@ def run(arguments):
     say('done in %.0f s' % (time.time() - started))
 
 
+def write_cut(netlist, cells, held, inputs, outputs, module, path):
+    """the netlist's combinational logic between registers, ports and macros"""
+    ids = {}
+
+    def net_id(net):
+        if net is None or net == '<const0>':
+            return "1'b0"
+        if net == '<const1>':
+            return "1'b1"
+        if net not in ids:
+            ids[net] = 'n%d' % len(ids)
+        return ids[net]
+
+    lines = []
+    present = set()
+    for port, (direction, net) in netlist.ports.items():
+        if direction != 'INPUT':
+            continue
+        if port in held:
+            lines.append("  assign %s = 1'b%d;" % (net_id(net), held[port]))
+        else:
+            present.add('port/' + port)
+            lines.append('  assign %s = %s;' % (net_id(net), inputs['port/' + port]))
+    for name, (master, pins) in sorted(netlist.insts.items()):
+        if master == '<buffer>':
+            lines.append('  assign %s = %s;' % (net_id(pins['Y']), net_id(pins['A'])))
+            continue
+        cell = cells.get(master)
+        if cell is not None and not cell.sequential and cell.outputs:
+            for pin, expression in cell.outputs.items():
+                if pins.get(pin) is None:
+                    continue
+                code = compile_function(expression, lambda token: net_id(pins.get(token)))
+                lines.append('  assign %s = %s;' % (net_id(pins[pin]), code))
+            continue
+        if cell is not None and cell.state_names and cell.next_state:
+            key = 'register/' + name
+            present.add(key)
+            state = inputs[key]
+            first = compile_function(cell.next_state, lambda token: state if token == 'D' else "1'b0")
+            for pin, expression in cell.outputs.items():
+                if pins.get(pin) is None or expression is None:
+                    continue
+                code = compile_function(expression, lambda token: '(%s)' % first if token == cell.state_names[0]
+                                        else '(~(%s))' % first)
+                lines.append('  assign %s = %s;' % (net_id(pins[pin]), code))
+            continue
+        inputs_of = dict(cell.inputs) if cell is not None else {}
+        for pin, net in pins.items():
+            if net is not None and base_pin(pin) not in inputs_of:
+                key = 'source/%s/%s' % (name, pin)
+                present.add(key)
+                lines.append('  assign %s = %s;' % (net_id(net), inputs[key]))
+    for key, port in outputs.items():
+        lines.append('  assign %s = %s;' % (port, net_id(key[1])))
+    with open(path, 'w') as handle:
+        handle.write('module %s(%s);\n' % (module, ', '.join(sorted(inputs.values()) + sorted(outputs.values()))))
+        for port in sorted(inputs.values()):
+            handle.write('  input %s;\n' % port)
+        for port in sorted(outputs.values()):
+            handle.write('  output %s;\n' % port)
+        for net in ids.values():
+            handle.write('  wire %s;\n' % net)
+        handle.write('\n'.join(lines) + '\nendmodule\n')
+    return present
+
+
+def source_keys(netlist, cells, held):
+    keys = {'port/' + port for port, (direction, net) in netlist.ports.items() if direction == 'INPUT' and port not in held}
+    for name, (master, pins) in netlist.insts.items():
+        cell = cells.get(master)
+        if master == '<buffer>' or cell is not None and not cell.sequential and cell.outputs:
+            continue
+        if cell is not None and cell.state_names and cell.next_state:
+            keys.add('register/' + name)
+            continue
+        inputs_of = dict(cell.inputs) if cell is not None else {}
+        for pin, net in pins.items():
+            if net is not None and base_pin(pin) not in inputs_of:
+                keys.add('source/%s/%s' % (name, pin))
+    return keys
+
+
+def formal(patched, copy, cells, held, folder):
+    """combinational equivalence of every endpoint, registers matched by name, by yosys and abc"""
+    os.makedirs(folder, exist_ok=True)
+    excluded = [r'scan_out(\[|$)']
+    patched_endpoints = endpoints(patched, cells, excluded)
+    copy_endpoints = endpoints(copy, cells, excluded)
+    keys = sorted(source_keys(patched, cells, held) | source_keys(copy, cells, held))
+    inputs = {key: 'i%d' % index for index, key in enumerate(keys)}
+    common = sorted(set(patched_endpoints) & set(copy_endpoints))
+    names = {key: 'o%d' % index for index, key in enumerate(common)}
+    write_cut(copy, cells, held, inputs, {(key, copy_endpoints[key][2]): names[key] for key in common},
+              'gold', os.path.join(folder, 'gold.v'))
+    write_cut(patched, cells, held, inputs, {(key, patched_endpoints[key][2]): names[key] for key in common},
+              'gate', os.path.join(folder, 'gate.v'))
+    script = os.path.join(folder, 'aiger.ys')
+    with open(script, 'w') as handle:
+        for module in ('gold', 'gate'):
+            path = os.path.join(folder, module)
+            handle.write('design -reset\nread_verilog %s.v\nhierarchy -top %s\n' % (path, module))
+            handle.write('techmap\nopt -fast\naigmap\nwrite_aiger -zinit -map %s.map %s.aig\n' % (path, path))
+    result = subprocess.run(['yosys', '-q', '-l', os.path.join(folder, 'yosys.log'), '-s', script],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit('floor_patch: yosys failed, see %s' % os.path.join(folder, 'yosys.log'))
+    maps = []
+    for module in ('gold', 'gate'):
+        with open(os.path.join(folder, module + '.map')) as handle:
+            maps.append([line.split() for line in handle if line.startswith(('input', 'output'))])
+    if [(row[0], row[1], row[3]) for row in maps[0]] != [(row[0], row[1], row[3]) for row in maps[1]]:
+        raise SystemExit('floor_patch: the two aiger files order their ports differently')
+    by_name = {name: key for key, name in inputs.items()}
+    by_name.update({name: key for key, name in names.items()})
+    input_keys = [by_name[row[3]] for row in maps[0] if row[0] == 'input']
+    output_keys = [by_name[row[3]] for row in maps[0] if row[0] == 'output']
+    result = subprocess.run(['yosys-abc', '-c', 'cec %s %s' % (os.path.join(folder, 'gold.aig'), os.path.join(folder, 'gate.aig'))],
+                            capture_output=True, text=True, timeout=7200)
+    with open(os.path.join(folder, 'abc.log'), 'w') as handle:
+        handle.write(result.stdout + result.stderr)
+    if 'Networks are equivalent' in result.stdout:
+        return True, [], {}
+    failing = [output_keys[int(index)] for index in re.findall(r'\bpo(\d+)\b', ''.join(
+        line for line in result.stdout.splitlines() if line.startswith('Verification failed')))]
+    pattern = {}
+    for line in result.stdout.splitlines():
+        if line.startswith('INPUT:'):
+            for index, value in re.findall(r'\bpi(\d+) = 1\'h([01])', line):
+                pattern[input_keys[int(index)]] = int(value)
+            break
+    if not failing or not pattern:
+        raise SystemExit('floor_patch: abc gave no verdict, see %s' % os.path.join(folder, 'abc.log'))
+    return False, failing, pattern
+
+
+def check(arguments):
+    """every endpoint of the patched database against the copy's, with fresh vectors"""
+    patched = read_verilog(arguments.check)
+    copy = read_verilog(arguments.netlist)
+    masters = {master for master, _ in patched.insts.values()} | {master for master, _ in copy.insts.values()}
+    masters.discard('<buffer>')
+    cells = read_liberty(arguments.liberty, masters)
+    missing = sorted(masters - set(cells))
+    if missing:
+        raise SystemExit('floor_patch: no liberty for %s' % ', '.join(missing))
+    patched.index(cells)
+    if arguments.plant:
+        # a wrong gate planted on purpose, to see the check fail: the complement
+        # of a patch cell that drives a register
+        inst = arguments.plant
+        if inst == 'auto':
+            inst = sorted(driver[0] for net, driver in patched.drivers.items()
+                          if driver[0] is not None and driver[0].startswith('floor_patch_')
+                          and any(pin == 'D' for sink, pin in patched.sinks.get(net, [])))[0]
+        master, pins = patched.insts[inst]
+        planted = Cell('planted ' + master)
+        planted.inputs = cells[master].inputs
+        planted.outputs = {pin: '!(%s)' % expression for pin, expression in cells[master].outputs.items()}
+        cells[planted.name] = planted
+        patched.insts[inst] = (planted.name, pins)
+        print('floor_patch: planted the complement of %s at %s' % (master, inst))
+    patched.index(cells)
+    copy.index(cells)
+    held = {port: 0 for port in arguments.hold}
+    passes = max(1, arguments.vectors // arguments.width)
+    patched_signatures, total = signatures(Simulator(patched, cells, arguments.width, held), arguments.seed + '/check', passes)
+    copy_signatures, _ = signatures(Simulator(copy, cells, arguments.width, held), arguments.seed + '/check', passes)
+    excluded = [r'scan_out(\[|$)']
+    patched_endpoints = endpoints(patched, cells, excluded)
+    copy_endpoints = endpoints(copy, cells, excluded)
+    only_patched = sorted(set(patched_endpoints) - set(copy_endpoints))
+    only_copy = sorted(set(copy_endpoints) - set(patched_endpoints))
+    differing = []
+    for key in sorted(set(patched_endpoints) & set(copy_endpoints)):
+        first = patched_signatures.get(patched_endpoints[key][2], (0, 0))[0]
+        second = copy_signatures.get(copy_endpoints[key][2], (0, 0))[0]
+        if first != second:
+            differing.append(key)
+    for key in only_patched:
+        print('floor_patch: only in the patched database: %s' % key)
+    for key in only_copy:
+        print('floor_patch: only in the copy: %s' % key)
+    for key in differing:
+        print('floor_patch: differs: %s' % key)
+    print('floor_patch: %d vectors, %d endpoints compared, %d differ, %d unmatched' %
+          (total, len(set(patched_endpoints) & set(copy_endpoints)), len(differing), len(only_patched) + len(only_copy)))
+    proved = True
+    if arguments.formal:
+        proved, failing, pattern = formal(patched, copy, cells, held, arguments.formal)
+        for key in failing:
+            print('floor_patch: formal counterexample at %s' % key)
+        print('floor_patch: formal %s' % ('pass' if proved else 'FAIL'))
+    if differing or only_patched or only_copy or not proved:
+        print('floor_patch: CHECK FAIL')
+        sys.exit(1)
+    print('floor_patch: CHECK PASS')
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--def', dest='def_file')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
-    parser.add_argument('--lef', nargs='+', required=True)
-    parser.add_argument('--json', required=True)
-    parser.add_argument('--report', required=True)
+    parser.add_argument('--lef', nargs='+')
+    parser.add_argument('--json')
+    parser.add_argument('--report')
     parser.add_argument('--vectors', type=int, default=1 << 20)
     parser.add_argument('--rare', type=int, default=64)
     parser.add_argument('--leaf-sinks', type=int, default=4)
     parser.add_argument('--seed', default='floor')
+    parser.add_argument('--rounds', type=int, default=6)
+    parser.add_argument('--directed', type=int, default=4096)
+    parser.add_argument('--formal-dir', default='floor_formal')
     parser.add_argument('--width', type=int, default=65536)
     parser.add_argument('--hold', nargs='*', default=['scan_en'])
-    parser.add_argument('--scan-settings', required=True)
+    parser.add_argument('--scan-settings')
+    parser.add_argument('--check', help='patched netlist, compared with the copy instead of computing a patch')
+    parser.add_argument('--formal', help='folder for an equivalence proof by yosys and abc')
+    parser.add_argument('--plant', help='instance of the patched netlist that gets a wrong gate')
     parser.add_argument('--chain-spread', type=int, default=3)
     arguments = parser.parse_args()
-    run(arguments)
+    sys.setrecursionlimit(100000)
+    if arguments.check:
+        check(arguments)
+    elif not (arguments.def_file and arguments.json and arguments.report and arguments.scan_settings):
+        parser.error('a patch needs --def, --json, --report and --scan-settings')
+    else:
+        run(arguments)
 
 
 if __name__ == '__main__':
