@@ -1,11 +1,8 @@
 #!/usr/bin/python3
 import argparse
 import collections
-import glob
 import gzip
-import hashlib
 import json
-import math
 import os
 import random
 import re
@@ -28,12 +25,15 @@ class Cell:
         self.state_names = None
 
 
+BRACES = re.compile(r'[{}]')
+
+
 def liberty_groups(text, start):
     depth = 0
-    for match in re.finditer(r'[{}]', text[start:]):
+    for match in BRACES.finditer(text, start):
         depth += 1 if match.group() == '{' else -1
         if depth == 0:
-            return start + match.end()
+            return match.end()
     raise ValueError('liberty: unbalanced braces')
 
 
@@ -308,7 +308,7 @@ def read_verilog(path):
     return netlist
 
 
-def def_statements(lines, first):
+def def_statements(lines):
     statement = []
     for line in lines:
         stripped = line.strip()
@@ -331,7 +331,7 @@ def read_def(path):
             if line.startswith('UNITS DISTANCE MICRONS'):
                 units = float(line.split()[3])
             elif line.startswith('COMPONENTS'):
-                for statement in def_statements(lines, line):
+                for statement in def_statements(lines):
                     fields = statement.split()
                     name, master = fields[1], fields[2]
                     netlist.insts[name] = (master, {})
@@ -340,7 +340,7 @@ def read_def(path):
                         netlist.locations[name] = (int(placed.group(2)) / units, int(placed.group(3)) / units,
                                                    placed.group(1), placed.group(4))
             elif line.startswith('PINS'):
-                for statement in def_statements(lines, line):
+                for statement in def_statements(lines):
                     fields = statement.split()
                     name = fields[1]
                     net = re.search(r'\+ NET (\S+)', statement).group(1)
@@ -352,7 +352,7 @@ def read_def(path):
                     if placed:
                         netlist.port_locations[name] = (int(placed.group(2)) / units, int(placed.group(3)) / units)
             elif line.startswith('NETS'):
-                for statement in def_statements(lines, line):
+                for statement in def_statements(lines):
                     head = statement.split(' + ')[0]
                     fields = head.split()
                     net = fields[1]
@@ -778,7 +778,6 @@ def run(arguments):
         # cone walk in the copy
         resolved = {}
         patch_cells = []
-        reasons = {}
 
         def named_candidates(net):
             return sorted({tree_net for tree_net, inverted in design.tree(net) if not inverted and tree_net not in design.clock_nets})
@@ -1364,12 +1363,12 @@ def formal(patched, copy, cells, held, folder):
     for module in ('gold', 'gate'):
         with open(os.path.join(folder, module + '.map')) as handle:
             maps.append([line.split() for line in handle if line.startswith(('input', 'output'))])
-    if [(row[0], row[1], row[3]) for row in maps[0]] != [(row[0], row[1], row[3]) for row in maps[1]]:
-        raise SystemExit('floor_patch: the two aiger files order their ports differently')
+    if sorted((row[0], int(row[1]), row[3]) for row in maps[0]) != sorted((row[0], int(row[1]), row[3]) for row in maps[1]):
+        raise SystemExit('floor_patch: the two aiger files number their ports differently')
     by_name = {name: key for key, name in inputs.items()}
     by_name.update({name: key for key, name in names.items()})
-    input_keys = [by_name[row[3]] for row in maps[0] if row[0] == 'input']
-    output_keys = [by_name[row[3]] for row in maps[0] if row[0] == 'output']
+    input_keys = {int(row[1]): by_name[row[3]] for row in maps[0] if row[0] == 'input'}
+    output_keys = {int(row[1]): by_name[row[3]] for row in maps[0] if row[0] == 'output'}
     result = subprocess.run(['yosys-abc', '-c', 'cec %s %s' % (os.path.join(folder, 'gold.aig'), os.path.join(folder, 'gate.aig'))],
                             capture_output=True, text=True, timeout=7200)
     with open(os.path.join(folder, 'abc.log'), 'w') as handle:
