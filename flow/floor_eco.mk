@@ -5,18 +5,21 @@ FLOOR_LOGS := $(FLOOR_BUILD)/logs
 FLOOR_START := $(BUILD)/6_final.odb
 FLOOR_START_DEF := $(BUILD)/6_final.def
 FLOOR_PATCH := $(FLOOR_BUILD)/floor_patch.json
-FLOOR_LIBERTY = $(SYNTH_LIBS) $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*))
-FLOOR_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+# repair and the tree also use the RVT and SLVT flavours, whose functions are the LVT ones
+FLOOR_LIBERTY = $(SYNTH_LIBS) \
+  $(foreach flavour,RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)))
+FLOOR_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 FLOOR_OPENROAD := openroad -exit -no_init -threads $(THREADS)
+FLOOR_SETTINGS := flow/settings.tcl $(sort $(wildcard flow/settings/*.tcl))
 
 .PHONY: floor-patch floor-eco-place floor-patch-check
 floor-patch: $(FLOOR_BUILD)/7_1_patch.odb
 floor-eco-place: $(FLOOR_BUILD)/7_2_place.odb
 
 $(eval $(call stamp,floor_patch,flow/floor_patch.py flow/settings/scan.tcl $(FLOOR_START_DEF) $(FLOOR_BUILD)/1_synth.v))
-$(eval $(call stamp,floor_eco_patch,$(SETTINGS_FINISH) flow/floor_eco.tcl $(FLOOR_PATCH) $(FLOOR_START)))
-$(eval $(call stamp,floor_eco_place,$(SETTINGS_FINISH) flow/floor_eco.tcl $(FLOOR_BUILD)/7_1_patch.odb))
+$(eval $(call stamp,floor_eco_patch,$(FLOOR_SETTINGS) flow/floor_eco.tcl $(FLOOR_PATCH) $(FLOOR_START)))
+$(eval $(call stamp,floor_eco_place,$(FLOOR_SETTINGS) flow/floor_eco.tcl $(FLOOR_BUILD)/7_1_patch.odb))
 $(STAMPS)/floor_patch.md5: $(FLOOR_START_DEF) $(FLOOR_BUILD)/1_synth.v
 $(STAMPS)/floor_eco_patch.md5: $(FLOOR_PATCH) $(FLOOR_START)
 $(STAMPS)/floor_eco_place.md5: $(FLOOR_BUILD)/7_1_patch.odb
