@@ -227,56 +227,71 @@ if {$::env(FLOOR_STEP) eq "patch"} {
 }
 
 # room for the new cells
-# Fillers are taken nearest first around each new cell until twice its width is
-# free, so that the legalizer finds a place close to the target.
-set fill_masters $fill_cells
-set bin_size 5.0
+# Each new cell takes the run of adjacent fillers nearest to its target that
+# is at least as wide as itself, and is placed there. Scattered single fillers
+# would free enough area but no gap that a register fits in.
 set fillers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_masters} {
-    lassign [$inst getLocation] x y
-    set key [list [expr {int($x / $dbu / $bin_size)}] [expr {int($y / $dbu / $bin_size)}]]
-    dict lappend fillers $key $inst
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    set box [$inst getBBox]
+    dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
 }
+dict for {row members} $fillers {
+  dict set fillers $row [lsort -integer -index 0 $members]
+}
+set row_count 40
+set reach [expr {round(20.0 * $dbu)}]
+
 set new_cells {}
 set removed_fillers 0
 foreach cell [dict get $patch cells] {
   set inst [$block findInst [dict get $cell name]]
   lappend new_cells $inst
-  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set x [dict get $cell x]
-  set y [dict get $cell y]
-  set freed 0.0
-  set reach 0
-  while {$freed < 2 * $width && $reach < 8} {
-    set nearby {}
-    set column [expr {int($x / $bin_size)}]
-    set row [expr {int($y / $bin_size)}]
-    for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
-      for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
-        if {[dict exists $fillers [list $i $j]]} {
-          foreach filler [dict get $fillers [list $i $j]] {
-            lassign [$filler getLocation] fx fy
-            lappend nearby [list [expr {abs($fx / double($dbu) - $x) + abs($fy / double($dbu) - $y)}] $filler $i $j]
-          }
-        }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {round([dict get $cell x] * $dbu - $width / 2.0)}]
+  set y [expr {round([dict get $cell y] * $dbu)}]
+  set rows [lrange [lsort -real -index 1 [lmap row [dict keys $fillers] {list $row [expr {abs($row - $y)}]}]] 0 $row_count-1]
+
+  set best {}
+  foreach entry $rows {
+    set row [lindex $entry 0]
+    set members [dict get $fillers $row]
+    set count [llength $members]
+    set from [expr {max(0, [lsearch -sorted -bisect -integer -index 0 $members [expr {$x - $reach}]])}]
+    for {set first $from} {$first < $count && [lindex $members $first 0] < $x + $reach} {incr first} {
+      set start [lindex $members $first 0]
+      set end [lindex $members $first 1]
+      set last $first
+      while {$end - $start < $width && $last + 1 < $count && [lindex $members [expr {$last + 1}] 0] == $end} {
+        incr last
+        set end [lindex $members $last 1]
+      }
+      if {$end - $start < $width} {
+        continue
+      }
+      set cost [expr {abs($start - $x) + abs($row - $y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $first $last $start]
       }
     }
-    foreach entry [lsort -real -index 0 $nearby] {
-      if {$freed >= 2 * $width} {
-        break
-      }
-      lassign $entry gap filler i j
-      set key [list $i $j]
-      dict set fillers $key [lsearch -all -inline -not -exact [dict get $fillers $key] $filler]
-      set freed [expr {$freed + [[$filler getMaster] getWidth] / double($dbu)}]
-      puts "floor removed_filler [$filler getName] [[$filler getMaster] getName]: room for [dict get $cell name]"
-      odb::dbInst_destroy $filler
-      incr removed_fillers
-    }
-    incr reach
   }
+  if {$best eq ""} {
+    error "floor: no run of fillers wide enough for [dict get $cell name] near its target"
+  }
+
+  lassign $best cost row first last start
+  set members [dict get $fillers $row]
+  set orient [[lindex $members $first 2] getOrient]
+  foreach member [lrange $members $first $last] {
+    set filler [lindex $member 2]
+    puts "floor removed_filler [$filler getName] [[$filler getMaster] getName]: room for [dict get $cell name]"
+    odb::dbInst_destroy $filler
+    incr removed_fillers
+  }
+  dict set fillers $row [lreplace $members $first $last]
+  $inst setOrient $orient
+  $inst setLocation $start $row
 }
 puts "floor place: $removed_fillers fillers removed for [llength $new_cells] new cells"
 
