@@ -97,8 +97,12 @@ complement of one patch cell and must fail there. On ``7_2_place.v``::
   floor_patch: differs: g_lane\[0\].u_lane.detect/D
 
 The sign-off equivalence check, run alone on ``7_2_place.odb``, passed its 6
-items. The scan shift simulation through the eight patched chains is
-recorded below.
+items. The scan shift simulation (``make scan-shift`` on ``7_2_place.odb``
+with its chain report) passed every chain::
+
+  chain 0  length 1160  found 1160  true  PASS
+  chain 7  length 457  found 457  inverted  PASS
+  SCAN PASS  8 chains, 1416 cycles
 
 Not run here: timing, routing, hold repair and refill, and the rest of the
 ECO's sign-off.
