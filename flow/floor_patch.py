@@ -553,7 +553,7 @@ def apply_patch(database, patch, cells):
     return patched
 
 
-# helpers on the database
+# geometry and trees of the start
 
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
