@@ -11,28 +11,35 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := /usr/bin/python3
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all FORCE ci ci-function ci-flow ci-early signoff
+.PHONY: all FORCE ci ci-function ci-floor ci-flow ci-early signoff
 all: final views
 
 # the whole sign-off: every level rebuilt to GDS, the views that sign-off
 # holds against the committed ones, the command's every check, and the
 # project's own checks on the final database. RELEASE=1 applies the release
 # bars, which compare the figures with runs/signoff.csv instead of writing it.
+# Release 1.1 follows on release 1.0's final database: the ECO, its sign-off
+# configuration and the same project checks on the ECO database.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
-signoff: final views
+signoff: final views floor-final floor-gds floor-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k scan-shift x-check power-ratios check_clock check_floorplan \
 	  GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb || status=1; \
 	INPUT_DB=$(BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
+	signoff run signoff/$(TOP)_floor.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_floor || status=1; \
+	$(MAKE) -k floor-checks || status=1; \
 	exit $$status
 
-# continuous integration: function checks, the flow through placement, the
-# early constraint check and the floorplan and cell checks
-ci: ci-function ci-flow
+# continuous integration: function checks of both releases, the flow through
+# placement, the early constraint check and the floorplan and cell checks
+ci: ci-function ci-floor ci-flow
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff_ci_function
+
+ci-floor: floor-src
+	signoff run signoff/$(TOP)_floor.toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff_ci_floor
 
 # the floorplan check waits for detailed placement, because globally placed
 # cells still lie inside the macro keep-outs

@@ -122,6 +122,31 @@ foreach clock [all_clocks] {
   puts "     latest   $late_pin"
   report_branch $late_pin $name
 }
+# sinks that an ECO added, each with its arrival against the clock's range
+if {[info exists ::env(CLOCK_ADDED)] && $::env(CLOCK_ADDED) ne ""} {
+  set channel [open $::env(CLOCK_ADDED)]
+  set added [split [string trim [read $channel]] "\n"]
+  close $channel
+  set added_count 0
+  foreach name $added {
+    set pins [get_pins -quiet $name/CLK]
+    if {$pins eq ""} {
+      puts "MISS $corner added sink $name: no clock pin"
+      incr misses
+      continue
+    }
+    set arrival [get_property $pins arrival_max_rise]
+    set clock_names [lmap item [get_property $pins clocks] {get_name $item}]
+    if {$arrival eq ""} {
+      puts "MISS $corner added sink $name: no arrival"
+      incr misses
+      continue
+    }
+    incr added_count
+    puts [format "     added %-8s %7.1f ps  %s" $clock_names $arrival $name]
+  }
+  puts "     added sinks: $added_count of [llength $added]"
+}
 puts "parasitics: $parasitics"
 if {$misses} {
   puts "check_clock: $misses misses"

@@ -37,3 +37,103 @@ $(FLOOR_BUILD)/1_synth.v: $(STAMPS)/floor_synth.md5 | $(SYNTH_LIBS)
 	LANES=$(LANES) SYNTH_RTL="$(FLOOR_RTL)" SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_OUT_DIR=$(FLOOR_BUILD) \
 	  YOSYS_MAX_THREADS=$(THREADS) TMPDIR=/tmp \
 	  yosys -q -l $(FLOOR_BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+# ECO stages after the patch is placed: repair and route of the touched nets,
+# two rounds of hold repair, then release 1.0's own finish and GDS steps
+FLOOR_LOGS := $(FLOOR_BUILD)/logs
+FLOOR_REPORTS := $(FLOOR_BUILD)/reports
+SETTINGS_FLOOR := $(SETTINGS_ECO) flow/settings/floor.tcl flow/floor_room.tcl
+
+.PHONY: floor-route floor-hold floor-final floor-gds
+floor-route: $(FLOOR_BUILD)/7_3_route.odb
+floor-hold: $(FLOOR_BUILD)/7_5_hold.odb
+floor-final: $(FLOOR_BUILD)/6_final.odb
+floor-gds: $(FLOOR_BUILD)/6_final.gds
+
+$(eval $(call stamp,floor_route,$(SETTINGS_FLOOR) flow/floor_route.tcl $(BUILD)/6_final.odb $(FLOOR_BUILD)/7_2_place.odb))
+$(eval $(call stamp,floor_hold1,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BUILD)/7_3_route.odb))
+$(eval $(call stamp,floor_hold2,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BUILD)/7_4_hold.odb))
+$(eval $(call stamp,floor_finish,$(SETTINGS_FINISH) flow/finish.tcl $(FLOOR_BUILD)/7_5_hold.odb))
+$(eval $(call stamp,floor_gds,flow/gds.py $(FLOOR_BUILD)/6_final.def))
+$(STAMPS)/floor_route.md5: $(FLOOR_BUILD)/7_2_place.odb
+$(STAMPS)/floor_hold1.md5: $(FLOOR_BUILD)/7_3_route.odb
+$(STAMPS)/floor_hold2.md5: $(FLOOR_BUILD)/7_4_hold.odb
+$(STAMPS)/floor_finish.md5: $(FLOOR_BUILD)/7_5_hold.odb
+$(STAMPS)/floor_gds.md5: $(FLOOR_BUILD)/6_final.odb
+
+$(FLOOR_BUILD)/7_3_route.odb: $(STAMPS)/floor_route.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	START_DB=$(BUILD)/6_final.odb INPUT_DB=$(FLOOR_BUILD)/7_2_place.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) \
+	  REPORT_DIR=$(FLOOR_REPORTS) $(ROUTE_OPENROAD) flow/floor_route.tcl > $(FLOOR_LOGS)/7_3_route.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_3_route.log; exit 1; }
+	@grep -E '^floor (touched|repair_design|room|wires|route)' $(FLOOR_LOGS)/7_3_route.log
+
+$(FLOOR_BUILD)/7_4_hold.odb: $(STAMPS)/floor_hold1.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	INPUT_DB=$(FLOOR_BUILD)/7_3_route.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	  $(ROUTE_OPENROAD) flow/floor_hold.tcl > $(FLOOR_LOGS)/7_4_hold.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_4_hold.log; exit 1; }
+	@grep -E '^floor (hold|room|wires|route)' $(FLOOR_LOGS)/7_4_hold.log
+
+$(FLOOR_BUILD)/7_5_hold.odb: $(STAMPS)/floor_hold2.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	INPUT_DB=$(FLOOR_BUILD)/7_4_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	  $(ROUTE_OPENROAD) flow/floor_hold.tcl > $(FLOOR_LOGS)/7_5_hold.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_5_hold.log; exit 1; }
+	@grep -E '^floor (hold|room|wires|route)' $(FLOOR_LOGS)/7_5_hold.log
+
+$(FLOOR_BUILD)/6_final.odb: $(STAMPS)/floor_finish.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	INPUT_DB=$(FLOOR_BUILD)/7_5_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	  QT_QPA_PLATFORM=offscreen $(ROUTE_OPENROAD) flow/finish.tcl > $(FLOOR_LOGS)/6_final.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/6_final.log; exit 1; }
+	@grep -E '^final ' $(FLOOR_LOGS)/6_final.log
+
+$(FLOOR_BUILD)/6_final.def $(FLOOR_BUILD)/6_final.v $(FLOOR_BUILD)/6_final.spef: $(FLOOR_BUILD)/6_final.odb
+
+$(FLOOR_BUILD)/6_final.gds: $(STAMPS)/floor_gds.md5
+	klayout -zz -rd layout_tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(ROUTE_LEFS)" -rd gds_files="$(ROUTE_GDS)" \
+	  -rd def_file=$(FLOOR_BUILD)/6_final.def -rd top_name=$(TOP) -rd allowed_empty='fake.*' \
+	  -rd out_file=$@ -r flow/gds.py > $(FLOOR_LOGS)/6_gds.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/6_gds.log; exit 1; }
+	@tail -n 1 $(FLOOR_LOGS)/6_gds.log
+
+# the project's own checks on the ECO database, each in folders of its own
+FLOOR_CHECK_DIRS := GATESIM_DIR=$(FLOOR_DIR)/gatesim POWER_DIR=$(FLOOR_DIR)/power STAMPS=$(FLOOR_DIR)/stamps
+FLOOR_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FLOOR_SRC)/design.json'))['bench']['files']))")
+
+.PHONY: floor-checks
+floor-checks: $(FLOOR_BUILD)/6_final.odb $(FLOOR_SRC)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory -k scan-shift x-check power-ratios check_clock $(FLOOR_CHECK_DIRS) \
+	  GATESIM_DB=$(FLOOR_BUILD)/6_final.odb SCAN_CHAINS=$(FLOOR_REPORTS)/scan_chains.txt \
+	  POWER_DB=$(FLOOR_BUILD)/6_final.odb POWER_SPEF=$(FLOOR_BUILD)/6_final.spef POWER_BENCH="$(FLOOR_BENCH)" \
+	  CLOCK_DB=$(FLOOR_BUILD)/6_final.odb CLOCK_SPEF=$(FLOOR_BUILD)/6_final.spef ROUTE_LOGS=$(FLOOR_LOGS) || status=1; \
+	INPUT_DB=$(FLOOR_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl || status=1; \
+	INPUT_DB=$(FLOOR_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
+	exit $$status
+
+# hand-off views of the ECO database, in a folder of their own
+FLOOR_VIEWS := VIEWS_DB=$(FLOOR_BUILD)/6_final.odb VIEWS_DIR=$(FLOOR_DIR)/handoff STAMPS=$(FLOOR_DIR)/stamps
+
+.PHONY: floor-views floor-handoff floor-handoff-check floor-views-commit
+floor-views: $(FLOOR_BUILD)/6_final.odb $(FLOOR_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory views $(FLOOR_VIEWS)
+
+floor-handoff: $(FLOOR_BUILD)/6_final.odb $(FLOOR_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory handoff $(FLOOR_VIEWS) POWER_BENCH="$(FLOOR_BENCH)"
+
+floor-handoff-check: $(FLOOR_BUILD)/6_final.odb $(FLOOR_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory handoff-check $(FLOOR_VIEWS) POWER_BENCH="$(FLOOR_BENCH)"
+
+floor-views-commit: floor-views
+	@mkdir -p views/1.1
+	cp $(COMMITTED_VIEWS:%=$(FLOOR_DIR)/handoff/%) views/1.1/
+
+# the frozen check's exceptions, from the ECO logs, written into signoff/
+FLOOR_ECO_LOGS := $(foreach step,7_1_patch 7_2_place 7_3_route 7_4_hold 7_5_hold,$(FLOOR_LOGS)/$(step).log)
+
+.PHONY: floor-frozen
+floor-frozen: $(FLOOR_BUILD)/7_5_hold.odb
+	$(PYTHON) flow/floor_frozen.py $(FLOOR_ECO_LOGS) --out signoff/$(TOP)_floor.frozen.toml

@@ -1,4 +1,5 @@
-include = "signoff/saluda_cfar.limits.toml"
+# the frozen table and its exceptions are written from the ECO logs
+include = ["signoff/saluda_cfar.limits.toml", "signoff/saluda_cfar_floor.frozen.toml"]
 design = "build/floor/src/design.json"
 patience = 4
 
@@ -107,12 +108,6 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "asynchronous APB reset, asserted at once and released through the reset synchronizer"
-
-# release 1.0's final database is the start, and only the ECO's own changes may differ
-[frozen]
-start = "build/saluda_cfar/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on release 1.0's signed-off routed database"
 
 # the ECO's own targets: hold at 10 ps, setup within 5 ps of release 1.0's 40.5 ps
 [[goal]]

@@ -1,0 +1,6 @@
+# Release 1.1 ECO. Hold is repaired 2 ps above the 10 ps aim, because the router
+# moves neighbouring wires when it routes the repaired nets, and a load pin that
+# repair leaves below the aim gets a delay cell of its own.
+set floor_hold_aim 10
+set floor_hold_margin 12
+set floor_delay_cell HB1xp67_ASAP7_75t_L
