@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
 set step $::env(READBACK_STEP)
-if {$step ni {lef liberty design}} {
+if {$step ni {lef liberty design compare}} {
   error "readback: unknown step $step"
 }
 set failures {}
@@ -108,6 +108,42 @@ proc port_slacks {tag budget {without_paths ""}} {
     }
   }
   return $failures
+}
+
+# Clock-to-output arrivals and the slack of every input with a zero input
+# delay at its clock pin, for the comparison of the timing model with flat
+# timing. Both sides are timed without input drivers and derates.
+proc boundary_figures {path input_clocks} {
+  unset_input_delay [all_inputs]
+  dict for {port clock} $input_clocks {
+    set_input_delay -clock $clock 0 [get_ports $port]
+  }
+
+  # properties read stale or crash until the search has run again
+  worst_slack -max
+  worst_slack -min
+  set channel [open $path w]
+  foreach port [get_ports -filter "direction == output" *] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+      set values {}
+      foreach bound {min max} {
+        set value [get_property $pin arrival_${bound}_$edge]
+        lappend values [expr {[string is double -strict $value] && abs($value) < 1e9 ? [format %.2f $value] : "none"}]
+      }
+      puts $channel "output [get_full_name $port] $edge [join $values { }]"
+    }
+  }
+  # a port without paths reads a slack of 0, so the paths are looked up
+  dict for {port clock} $input_clocks {
+    set values {}
+    foreach bound {max min} {
+      set paths [find_timing_paths -path_delay $bound -from [get_ports $port] -sort_by_slack]
+      lappend values [expr {[llength $paths] > 0 ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts $channel "input $port $clock [join $values { }]"
+  }
+  close $channel
 }
 
 proc finish {failures} {
@@ -293,6 +329,11 @@ if {$step eq "lef"} {
 # timing model, with the block as one cell of a small top
 if {$step eq "liberty"} {
   set lib_path $::env(READBACK_LIB)
+  set tool [expr {[llength [info commands ord::get_db]] > 0 ? "openroad" : "sta"}]
+  if {$tool eq "openroad"} {
+    read_lef $tech_lef
+    read_lef $::env(READBACK_LEF)
+  }
   read_liberty $lib_path
   if {[llength [get_lib_cells -quiet */$design]] != 1} {
     error "readback: no cell $design in $lib_path"
@@ -322,7 +363,7 @@ if {$step eq "liberty"} {
       lappend failures "port $name of the netlist is no pin of the cell"
     }
   }
-  puts "liberty: $lib_path, [llength [get_pins u_block/*]] pins linked, [dict size $bits] netlist ports"
+  puts "liberty: $lib_path read by $tool, [llength [get_pins u_block/*]] pins linked, [dict size $bits] netlist ports"
 
   # Port budgets count from the mean clock arrival at the registers. The
   # model gives only the earliest and latest, so the midpoint stands in.
@@ -346,6 +387,7 @@ if {$step eq "liberty"} {
   # The clocks are propagated, so that the model's clock tree arcs count.
   set channel [open $::env(READBACK_SDC) r]
   set budgets 0
+  set input_clocks [dict create]
   while {[gets $channel line] >= 0} {
     if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> clock period]} {
       create_clock -name $clock -period $period [get_ports $clock]
@@ -357,6 +399,9 @@ if {$step eq "liberty"} {
       set outside [expr {$way eq "input" ? $value + [dict get $reference $clock] : $value - [dict get $reference $clock]}]
       set_${way}_delay -clock $clock -$bound -add_delay $outside [get_ports $port]
       dict set budget $way $port $bound $value
+      if {$way eq "input"} {
+        dict set input_clocks $port $clock
+      }
       incr budgets
     } elseif {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
       set_load $load [get_ports $port]
@@ -370,6 +415,7 @@ if {$step eq "liberty"} {
   }
 
   set failures [concat $failures [port_slacks liberty $budget $func_without_paths]]
+  boundary_figures $::env(READBACK_FIGURES) $input_clocks
   finish $failures
 }
 
@@ -470,6 +516,175 @@ if {$step eq "design"} {
     set failures [concat $failures [port_slacks design $budget $func_without_paths]]
   } else {
     set failures [concat $failures [port_slacks design $budget]]
+  }
+  finish $failures
+}
+
+# timing model against flat timing, port by port
+# The tolerances cover what write_timing_model cannot carry: the model's
+# tables count the output load from the block's pin, where the flat net also
+# holds the wire inside the block.
+if {$step eq "compare"} {
+  set corner $::env(READBACK_CORNER)
+  foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
+    read_liberty $lib
+  }
+  read_verilog $::env(READBACK_NETLIST)
+  link_design $design
+  read_spef $::env(READBACK_SPEF)
+
+  # the hand-off constraints without the input drivers and derates, which the model leaves to the top
+  set channel [open $::env(READBACK_SDC) r]
+  set text [read $channel]
+  close $channel
+  set kept {}
+  set dropped 0
+  set input_clocks [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_(driving_cell|timing_derate) } $line]} {
+      incr dropped
+      continue
+    }
+    if {[regexp {^set_input_delay \S+ -clock \[get_clocks \{(\S+)\}\] .*\[get_ports \{(\S+)\}\]$} $line -> clock port]} {
+      dict set input_clocks $port $clock
+    }
+    lappend kept $line
+  }
+  set flat_sdc $::env(READBACK_DIR)/flat_$corner.sdc
+  set channel [open $flat_sdc w]
+  puts $channel [join $kept "\n"]
+  close $channel
+  read_sdc $flat_sdc
+  puts "compare $corner: [llength $kept] lines of $::env(READBACK_SDC), $dropped driver and derate lines left out"
+  if {[dict size $input_clocks] == 0} {
+    lappend failures "no input budgets in $::env(READBACK_SDC)"
+  }
+  set flat_path $::env(READBACK_DIR)/flat_$corner.txt
+  boundary_figures $flat_path $input_clocks
+
+  proc read_figures {path} {
+    set figures [dict create]
+    set channel [open $path r]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^output (\S+) (rise|fall) (\S+) (\S+)$} $line -> port edge earliest latest]} {
+        dict set figures output $port $edge [list $earliest $latest]
+      } elseif {[regexp {^input (\S+) (\S+) (\S+) (\S+)$} $line -> port clock setup hold]} {
+        dict set figures input $port [list $clock $setup $hold]
+      } else {
+        close $channel
+        error "readback: unparsed line in $path: $line"
+      }
+    }
+    close $channel
+    return $figures
+  }
+  set flat [read_figures $flat_path]
+
+  # Liberty hold may be no better than flat hold by more than hold_tolerance,
+  # and Liberty setup no better than flat setup by more than setup_tolerance.
+  set hold_tolerance 2.0
+  set setup_tolerance 2.0
+  foreach path $::env(READBACK_FIGURES) {
+    if {![file exists $path]} {
+      lappend failures "no figures in $path"
+      continue
+    }
+    set model [read_figures $path]
+    set source [file rootname [file tail $path]]
+    set table [open $::env(READBACK_DIR)/compare_${source}.txt w]
+    puts $table [format "%-18s %-4s %9s %9s %9s %9s %8s %8s" output edge lib_min flat_min lib_max flat_max hold setup]
+    set groups [dict create]
+    set values [dict create]
+    set matched 1
+    foreach way {output input} {
+      if {![dict exists $flat $way] || ![dict exists $model $way]} {
+        lappend failures "$source: no $way figures"
+        set matched 0
+      } elseif {[lsort [dict keys [dict get $flat $way]]] ne [lsort [dict keys [dict get $model $way]]]} {
+        lappend failures "$source: the $way ports differ from flat timing"
+        set matched 0
+      }
+    }
+    if {!$matched} {
+      close $table
+      continue
+    }
+
+    # outputs: earliest and latest arrival, each edge
+    dict for {port edges} [dict get $flat output] {
+      set group [port_group $port]
+      dict set groups [list output $group] 1
+      dict for {edge arrivals} $edges {
+        lassign $arrivals flat_min flat_max
+        lassign [dict get $model output $port $edge] lib_min lib_max
+        if {"none" in [list $flat_min $flat_max $lib_min $lib_max]} {
+          if {[list $flat_min $flat_max] ne [list $lib_min $lib_max]} {
+            lappend failures "$source: $port $edge has an arrival on one side only"
+          }
+          continue
+        }
+        set hold [expr {$lib_min - $flat_min}]
+        set setup [expr {$flat_max - $lib_max}]
+        puts $table [format "%-18s %-4s %9.2f %9.2f %9.2f %9.2f %8.2f %8.2f" $port $edge $lib_min $flat_min $lib_max $flat_max $hold $setup]
+        foreach {name value} [list lib_min $lib_min flat_min $flat_min lib_max $lib_max flat_max $flat_max hold $hold setup $setup] {
+          dict lappend values [list output $group $name] $value
+        }
+        if {$hold > $hold_tolerance} {
+          lappend failures [format "%s: Liberty hold on %s (%s) is %.1f ps better than flat" $source $port $edge $hold]
+        }
+        if {$setup > $setup_tolerance} {
+          lappend failures [format "%s: Liberty setup on %s (%s) is %.1f ps better than flat" $source $port $edge $setup]
+        }
+      }
+    }
+
+    # inputs: slack at a zero input delay
+    puts $table [format "\n%-18s %-5s %9s %9s %9s %9s %8s %8s" input clock lib_setup flat_setup lib_hold flat_hold hold setup]
+    dict for {port figures} [dict get $flat input] {
+      set group [port_group $port]
+      dict set groups [list input $group] 1
+      lassign $figures clock flat_setup flat_hold
+      lassign [dict get $model input $port] model_clock lib_setup lib_hold
+      if {"none" in [list $flat_setup $flat_hold $lib_setup $lib_hold]} {
+        if {[list $flat_setup $flat_hold] ne [list $lib_setup $lib_hold]} {
+          lappend failures "$source: $port has a slack on one side only"
+        }
+        continue
+      }
+      set hold [expr {$lib_hold - $flat_hold}]
+      set setup [expr {$lib_setup - $flat_setup}]
+      puts $table [format "%-18s %-5s %9.2f %9.2f %9.2f %9.2f %8.2f %8.2f" $port $clock $lib_setup $flat_setup $lib_hold $flat_hold $hold $setup]
+      foreach {name value} [list lib_min $lib_hold flat_min $flat_hold lib_max $lib_setup flat_max $flat_setup hold $hold setup $setup] {
+        dict lappend values [list input $group $name] $value
+      }
+      if {$hold > $hold_tolerance} {
+        lappend failures [format "%s: Liberty hold on %s is %.1f ps better than flat" $source $port $hold]
+      }
+      if {$setup > $setup_tolerance} {
+        lappend failures [format "%s: Liberty setup on %s is %.1f ps better than flat" $source $port $setup]
+      }
+    }
+    close $table
+
+    # one line a port group: outputs give arrivals, inputs slacks
+    puts [format "compare %s %s: %-6s %-12s %15s %15s %15s %15s %7s %7s" $corner $source way group \
+      lib_min flat_min lib_max flat_max hold setup]
+    foreach key [lsort [dict keys $groups]] {
+      lassign $key way group
+      if {![dict exists $values [list $way $group hold]]} {
+        puts [format "compare %s %s: %-6s %-12s no paths on either side" $corner $source $way $group]
+        continue
+      }
+      set cells {}
+      foreach name {lib_min flat_min lib_max flat_max} {
+        set sorted [lsort -real [dict get $values [list $way $group $name]]]
+        lappend cells [format "%.1f..%.1f" [lindex $sorted 0] [lindex $sorted end]]
+      }
+      foreach name {hold setup} {
+        lappend cells [format %.1f [tcl::mathfunc::max {*}[dict get $values [list $way $group $name]]]]
+      }
+      puts [format "compare %s %s: %-6s %-12s %15s %15s %15s %15s %7s %7s" $corner $source $way $group {*}$cells]
+    }
   }
   finish $failures
 }

@@ -1,6 +1,6 @@
 VIEWS_DB ?= $(BUILD)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
-VIEWS_DIR := $(BUILD)/handoff
+VIEWS_DIR ?= $(BUILD)/handoff
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -89,6 +89,11 @@ READBACK_OPENROAD := openroad -exit -no_init -threads 1
 READBACK_STA := sta -no_init -no_splash -exit
 READBACK_ENV = READBACK_DIR=$(READBACK_DIR) READBACK_NETLIST=$(VIEWS_DIR)/$(TOP).v
 
+# the Liberty views are read by OpenSTA and by OpenROAD with the LEF, and
+# each reading is compared with flat timing of the netlist
+READBACK_LIBERTY = READBACK_STEP=liberty READBACK_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib \
+  READBACK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc READBACK_LEF=$(VIEWS_DIR)/$(TOP).lef
+
 handoff-check: handoff
 	@mkdir -p $(READBACK_DIR)
 	@status=0; \
@@ -96,9 +101,18 @@ handoff-check: handoff
 	  $(READBACK_OPENROAD) flow/readback.tcl > $(READBACK_DIR)/lef.log 2>&1 || status=1; \
 	grep -E '^(readback|FAIL)' $(READBACK_DIR)/lef.log || status=1; \
 	for corner in ss ff; do \
-	  $(READBACK_ENV) READBACK_STEP=liberty READBACK_LIB=$(VIEWS_DIR)/$(TOP)_$$corner.lib READBACK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc \
+	  rm -f $(READBACK_DIR)/liberty_*_$$corner.txt; \
+	  $(READBACK_ENV) $(READBACK_LIBERTY) READBACK_FIGURES=$(READBACK_DIR)/liberty_sta_$$corner.txt \
 	    $(READBACK_STA) flow/readback.tcl > $(READBACK_DIR)/liberty_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(readback|FAIL)' $(READBACK_DIR)/liberty_$$corner.log || status=1; \
+	  $(READBACK_ENV) $(READBACK_LIBERTY) READBACK_FIGURES=$(READBACK_DIR)/liberty_openroad_$$corner.txt \
+	    $(READBACK_OPENROAD) flow/readback.tcl > $(READBACK_DIR)/liberty_openroad_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(readback|FAIL)' $(READBACK_DIR)/liberty_openroad_$$corner.log || status=1; \
+	  $(READBACK_ENV) READBACK_STEP=compare READBACK_CORNER=$$corner READBACK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
+	    READBACK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc \
+	    READBACK_FIGURES="$(READBACK_DIR)/liberty_sta_$$corner.txt $(READBACK_DIR)/liberty_openroad_$$corner.txt" \
+	    $(READBACK_STA) flow/readback.tcl > $(READBACK_DIR)/compare_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(compare|readback|FAIL)' $(READBACK_DIR)/compare_$$corner.log || status=1; \
 	  for mode in func shift; do \
 	    $(READBACK_ENV) READBACK_STEP=design READBACK_CORNER=$$corner READBACK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
 	      READBACK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
