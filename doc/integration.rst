@@ -208,7 +208,7 @@ holds them equal to the ones just built.
    * - ``saluda_cfar.lef``
      - abstract: pins, supply pins on M9, obstructions as above
    * - ``saluda_cfar_ss.lib``, ``saluda_cfar_ff.lib``
-     - timing model of the functional mode, port arcs against ``clk`` and ``pclk``, each corner written in a session with only its own libraries loaded
+     - timing model of the functional mode against ``clk`` and ``pclk``: setup and hold on every input, and on every output the latest clock-to-output arc and the earliest of each edge; each corner written in a session with only its own libraries loaded
    * - ``saluda_cfar.v``
      - final netlist with the five SRAM macros as instances, without tap and fill cells
    * - ``saluda_cfar_ss.spef``, ``saluda_cfar_ff.spef``
@@ -218,11 +218,21 @@ holds them equal to the ones just built.
    * - ``saluda_cfar_power_full.rpt``, ``_partial.rpt``, ``_idle.rpt``
      - power at SS grouped by sequential, combinational, clock and macro, with the ratios in ``saluda_cfar_power_ratios.txt``
 
-The timing models leave out the input driving cell, because
-``write_timing_model`` would add its delay to every arc, and the block's 5%
-derates, which the top applies to the arcs itself. ``scan_en`` and
-``test_mode`` have no arcs, since the functional mode holds them low, and
-``apb_paddr[1:0]`` are not used.
+The timing models are written by OpenROAD's ``write_timing_model`` without
+input drivers, output loads and the block's 5% derates, which the top
+applies itself. A driver would add its delay to every arc, the clocks' too,
+and an output load would be counted twice, once in the arrival at the pin
+and again in the arc's table. ``write_timing_model`` gives each output one
+arc, from its latest path. ``make views`` adds two arcs from the earliest
+path, one for a rising and one for a falling output, with the same tables
+shifted by the spread between the latest and the earliest arrival. OpenSTA
+and OpenROAD take the smallest delay over parallel arcs in hold analysis
+and the largest in setup analysis. The earliest arcs carry one edge each
+because their Liberty reader keeps only one of two arcs with the same pins,
+timing type and edges. The widest spread is on ``map_tready[0]``, 194.9 ps
+at SS and 117.8 ps at FF. No Liberty reader other than OpenSTA's was tried.
+``scan_en`` and ``test_mode`` have no arcs, since the functional mode holds
+them low, and ``apb_paddr[1:0]`` are not used.
 
 What was read back
 ~~~~~~~~~~~~~~~~~~
@@ -237,8 +247,11 @@ What was read back
      - OpenROAD, with the kit's technology LEF
      - class BLOCK, the die's size, 232 pins (230 ports, VDD and VSS), each signal pin on its edge and layer, obstructions as stated
    * - Liberty
-     - OpenSTA, the block as one cell of a small top netlist
+     - OpenSTA, and OpenROAD with the LEF, the block as one cell of a small top netlist
      - every pin linked; every port group meets its budget at SS and FF
+   * - Liberty against the netlist and SPEF
+     - OpenSTA, both sides without input drivers and derates
+     - every output's earliest and latest clock-to-output and every input's setup and hold slack within 0.5 ps of flat timing, in both readings (below)
    * - netlist, SPEF and both SDC files
      - OpenSTA with the kit's libraries
      - every driver with a load annotated; every endpoint constrained in both modes; slack as in sign-off
@@ -250,16 +263,160 @@ The GDS was not compared with the LEF pin by pin, the LEF was not placed in a
 top level, and no check ran on the hand-off copies beyond this reading and
 the sign-off run on the same database.
 
+Liberty against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` times every port twice at each corner: flat, from the
+netlist, the SPEF and the ``func`` constraints, and as one cell of a small
+top from each reading of the Liberty view. Both sides leave out the input
+drivers and the derates and keep the 4 fF on each output. Outputs are
+compared by their earliest and latest arrival for each edge, counted from
+the clock edge at the block's pin. Inputs are compared by their setup and
+hold slack with a zero input delay at their clock pin. The check fails when
+the Liberty hold or setup of any port is better than flat by more than 2 ps.
+The views come within 0.5 ps of flat timing. What remains is the wire
+between each output buffer and its pin, which the model's tables do not
+count, so the Liberty arrivals come out slightly early. The 2 ps tolerance
+covers that and the rounding of the tables, and lies well below the errors
+that the check was seen to catch: the release 1.0 views read output hold up
+to 206.7 ps (SS) and 123.3 ps (FF) better than flat.
+
+The figures below come from the views of the release 1.0 database rebuilt
+by the flow (sign-off slack +40.5 ps setup and +12.1 ps hold at SS, +6.8 ps
+hold at FF, as in the clean run), run record "Hand-off views with earliest
+arcs". Each cell gives the range over the bits and both edges, in ps.
+OpenSTA and OpenROAD gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Corner
+     - Liberty earliest
+     - Flat earliest
+     - Liberty latest
+     - Flat latest
+   * - ``det_tdata``
+     - SS
+     - 373.7 to 406.6
+     - 374.1 to 406.9
+     - 392.7 to 427.1
+     - 393.0 to 427.5
+   * - ``det_tid``
+     - SS
+     - 400.1 to 409.7
+     - 400.4 to 410.0
+     - 421.1 to 430.9
+     - 421.4 to 431.2
+   * - ``det_tlast``
+     - SS
+     - 385.5 to 388.3
+     - 385.8 to 388.6
+     - 405.8 to 408.9
+     - 406.1 to 409.2
+   * - ``det_tvalid``
+     - SS
+     - 422.9 to 433.7
+     - 423.1 to 433.8
+     - 563.5 to 575.1
+     - 563.8 to 575.4
+   * - ``map_tready``
+     - SS
+     - 397.8 to 415.2
+     - 397.7 to 415.4
+     - 514.7 to 593.3
+     - 515.0 to 593.6
+   * - ``apb_prdata``
+     - SS
+     - 261.6 to 330.0
+     - 261.9 to 330.4
+     - 271.9 to 338.4
+     - 272.1 to 338.8
+   * - ``apb_pready``
+     - SS
+     - 290.8 to 296.2
+     - 291.0 to 296.2
+     - 366.4 to 383.8
+     - 366.8 to 384.2
+   * - ``apb_pslverr``
+     - SS
+     - 267.0 to 269.3
+     - 267.2 to 269.5
+     - 276.9 to 279.3
+     - 277.2 to 279.5
+   * - ``det_tdata``
+     - FF
+     - 232.2 to 250.2
+     - 232.6 to 250.5
+     - 243.4 to 262.2
+     - 243.7 to 262.5
+   * - ``det_tid``
+     - FF
+     - 246.1 to 250.9
+     - 246.3 to 251.2
+     - 258.1 to 263.0
+     - 258.4 to 263.3
+   * - ``det_tlast``
+     - FF
+     - 239.0
+     - 239.3
+     - 250.8
+     - 251.2
+   * - ``det_tvalid``
+     - FF
+     - 257.3 to 263.3
+     - 257.5 to 263.4
+     - 342.7 to 347.7
+     - 342.9 to 347.9
+   * - ``map_tready``
+     - FF
+     - 238.2 to 250.4
+     - 238.4 to 250.7
+     - 309.0 to 356.0
+     - 309.2 to 356.3
+   * - ``apb_prdata``
+     - FF
+     - 153.7 to 186.1
+     - 153.9 to 186.5
+     - 159.2 to 190.7
+     - 159.4 to 191.2
+   * - ``apb_pready``
+     - FF
+     - 166.8 to 171.5
+     - 167.2 to 171.8
+     - 205.4 to 218.7
+     - 205.7 to 219.1
+   * - ``apb_pslverr``
+     - FF
+     - 156.3 to 156.4
+     - 156.6
+     - 161.8
+     - 162.1
+
+Over all outputs and edges, the Liberty earliest arrival is at most 0.01 ps
+later than flat (hold) and the Liberty latest at most 0.48 ps earlier
+(setup). The setup and hold slacks of the 110 inputs with paths agree with
+flat timing within 0.01 ps at both corners. ``rst_n`` and ``presetn``, which
+the constraints bound by a maximum delay instead of an input delay, are not
+compared, and ``scan_out`` has no paths in the functional mode. The figures
+of every bit are written to
+``build/saluda_cfar/handoff/readback/compare_liberty_sta_ss.txt`` and the
+files of the same name for ``openroad`` and ``ff``.
+
 Known limits
 ------------
 
-* The Liberty views keep one clock-to-output arc an output, the latest. On
-  ``det_tvalid``, ``map_tready`` and ``apb_pready``, which a flop drives and
-  the synchronized reset forces low, that is the reset path, so a top timed
-  from the views sees their hold up to 138 ps (SS) and 83 ps (FF) better than
-  it is. Flat hold on them is at least +50 ps against the 0 ps budget.
-* On the inputs the Liberty slack is 16 to 53 ps better than the flat slack,
-  because the views leave out the input driver and the derates.
+* The Liberty arcs and constraints are taken with an ideal edge at every
+  input pin, the clocks' included, so the transition of the top's driver
+  does not slow the block's own paths in the model. With a BUFx4 on every
+  input, as the block's constraints assume, flat timing reads the latest
+  clock-to-output up to 6.9 ps (SS) and 3.2 ps (FF) later than the views,
+  and input hold up to 3.2 ps (SS) and 1.4 ps (FF) worse. A top timed from
+  the views should keep that margin at these ports.
+* The read-back's port budgets from the Liberty views count from the middle
+  of the model's clock insertion range, since the model gives no mean
+  arrival, and leave out the input driver and the derates. Their slacks are
+  therefore not those of flat timing, which the comparison above covers.
 * The SRAM macros have typical-only views. Their timing is derated by 10%
   either way, and their power is an estimate.
 * The block holds two lanes, so a 50 ms frame carries about 340 beam maps.

@@ -146,6 +146,24 @@ proc boundary_figures {path input_clocks} {
   close $channel
 }
 
+# figures of boundary_figures, by way, port and edge
+proc read_figures {path} {
+  set figures [dict create]
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^output (\S+) (rise|fall) (\S+) (\S+)$} $line -> port edge earliest latest]} {
+      dict set figures output $port $edge [list $earliest $latest]
+    } elseif {[regexp {^input (\S+) (\S+) (\S+) (\S+)$} $line -> port clock setup hold]} {
+      dict set figures input $port [list $clock $setup $hold]
+    } else {
+      close $channel
+      error "readback: unparsed line in $path: $line"
+    }
+  }
+  close $channel
+  return $figures
+}
+
 proc finish {failures} {
   foreach failure $failures {
     puts "FAIL: $failure"
@@ -521,9 +539,6 @@ if {$step eq "design"} {
 }
 
 # timing model against flat timing, port by port
-# The tolerances cover what write_timing_model cannot carry: the model's
-# tables count the output load from the block's pin, where the flat net also
-# holds the wire inside the block.
 if {$step eq "compare"} {
   set corner $::env(READBACK_CORNER)
   foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
@@ -561,29 +576,13 @@ if {$step eq "compare"} {
   }
   set flat_path $::env(READBACK_DIR)/flat_$corner.txt
   boundary_figures $flat_path $input_clocks
-
-  proc read_figures {path} {
-    set figures [dict create]
-    set channel [open $path r]
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^output (\S+) (rise|fall) (\S+) (\S+)$} $line -> port edge earliest latest]} {
-        dict set figures output $port $edge [list $earliest $latest]
-      } elseif {[regexp {^input (\S+) (\S+) (\S+) (\S+)$} $line -> port clock setup hold]} {
-        dict set figures input $port [list $clock $setup $hold]
-      } else {
-        close $channel
-        error "readback: unparsed line in $path: $line"
-      }
-    }
-    close $channel
-    return $figures
-  }
   set flat [read_figures $flat_path]
 
-  # Liberty hold may be no better than flat hold by more than hold_tolerance,
-  # and Liberty setup no better than flat setup by more than setup_tolerance.
-  set hold_tolerance 2.0
-  set setup_tolerance 2.0
+  # The views came within 0.5 ps of flat timing. The rest is the wire between
+  # each output buffer and its pin, which the model's tables do not count.
+  # 2 ps covers that and the tables' rounding, and still catches an output
+  # load counted twice (about 10 ps at SS, 5 ps at FF).
+  set tolerance 2.0
   foreach path $::env(READBACK_FIGURES) {
     if {![file exists $path]} {
       lappend failures "no figures in $path"
@@ -629,10 +628,10 @@ if {$step eq "compare"} {
         foreach {name value} [list lib_min $lib_min flat_min $flat_min lib_max $lib_max flat_max $flat_max hold $hold setup $setup] {
           dict lappend values [list output $group $name] $value
         }
-        if {$hold > $hold_tolerance} {
+        if {$hold > $tolerance} {
           lappend failures [format "%s: Liberty hold on %s (%s) is %.1f ps better than flat" $source $port $edge $hold]
         }
-        if {$setup > $setup_tolerance} {
+        if {$setup > $tolerance} {
           lappend failures [format "%s: Liberty setup on %s (%s) is %.1f ps better than flat" $source $port $edge $setup]
         }
       }
@@ -644,7 +643,7 @@ if {$step eq "compare"} {
       set group [port_group $port]
       dict set groups [list input $group] 1
       lassign $figures clock flat_setup flat_hold
-      lassign [dict get $model input $port] model_clock lib_setup lib_hold
+      lassign [lrange [dict get $model input $port] 1 2] lib_setup lib_hold
       if {"none" in [list $flat_setup $flat_hold $lib_setup $lib_hold]} {
         if {[list $flat_setup $flat_hold] ne [list $lib_setup $lib_hold]} {
           lappend failures "$source: $port has a slack on one side only"
@@ -657,10 +656,10 @@ if {$step eq "compare"} {
       foreach {name value} [list lib_min $lib_hold flat_min $flat_hold lib_max $lib_setup flat_max $flat_setup hold $hold setup $setup] {
         dict lappend values [list input $group $name] $value
       }
-      if {$hold > $hold_tolerance} {
+      if {$hold > $tolerance} {
         lappend failures [format "%s: Liberty hold on %s is %.1f ps better than flat" $source $port $hold]
       }
-      if {$setup > $setup_tolerance} {
+      if {$setup > $tolerance} {
         lappend failures [format "%s: Liberty setup on %s is %.1f ps better than flat" $source $port $setup]
       }
     }

@@ -76,9 +76,11 @@ Open:
 - Hold at FF is +6.8 ps against the ECO stage's 10 ps aim. Repair left three
   scan links at 6.8, 7.4 and 8.6 ps untouched in both rounds, although a
   delay cell there would cost no setup (`runs/009_clean_signoff.rst`).
-- The hand-off Liberty views keep one clock-to-output arc an output, so a top
-  timed from them sees hold on `det_tvalid`, `map_tready` and `apb_pready` up
-  to 138 ps better than it is (`doc/integration.rst`).
+- The hand-off Liberty views are taken with an ideal edge at every input
+  pin. With a BUFx4 driving each input, flat timing reads clock-to-output up
+  to 6.9 ps later and input hold up to 3.2 ps worse than the views at SS
+  (`doc/integration.rst`). Their earliest and latest arcs otherwise come
+  within 0.5 ps of flat timing (`runs/011_views_earliest_arcs.rst`).
 - The SRAM macros have typical-only views, so their timing rests on a 10%
   derate and their power is an estimate.
 - The DRC deck ran on a sample of 46 of 228 windows, as sign-off draws them.
