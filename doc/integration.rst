@@ -278,11 +278,11 @@ The views come within 0.5 ps of flat timing. What remains is the wire
 between each output buffer and its pin, which the model's tables do not
 count, so the Liberty arrivals come out slightly early. The 2 ps tolerance
 covers that and the rounding of the tables, and lies well below the errors
-that the check was seen to catch: the release 1.0 views read output hold up
-to 206.7 ps (SS) and 123.3 ps (FF) better than flat.
+that the check was seen to catch: with the release 1.0 views, output hold
+read up to 206.7 ps (SS) and 123.3 ps (FF) better than flat.
 
 The figures below come from the views of the release 1.0 database rebuilt
-by the flow (sign-off slack +40.5 ps setup and +12.1 ps hold at SS, +6.8 ps
+by the flow (flat slack +40.5 ps setup and +12.1 ps hold at SS, +6.8 ps
 hold at FF, as in the clean run), run record "Hand-off views with earliest
 arcs". Each cell gives the range over the bits and both edges, in ps.
 OpenSTA and OpenROAD gave the same figures.
