@@ -164,10 +164,10 @@ if {$step eq "corner"} {
 
   # The model is written without input drivers and output loads.
   # write_timing_model would add a driver's delay to every arc, the clocks'
-  # too, and it takes the output arrivals with the loads that it finds and
-  # then adds each table's load on top, which counted the 4 fF twice (about
-  # 10 ps at SS). The SPEF is read again after the loads are set, since a
-  # load set after the parasitics is not timed until then.
+  # too. It also takes the output arrivals with the loads that it finds and
+  # adds each table's load on top, so the 4 fF would count twice (about 10 ps
+  # at SS). The SPEF is read again after the loads are set, since a load set
+  # after the parasitics is not timed until then.
   set ::timing_model 1
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -177,6 +177,7 @@ if {$step eq "corner"} {
   # the top applies its own derates to these arcs
   unset_timing_derate
 
+  # no driver or load may reach the model
   set model_sdc $output_dir/${design}_$corner.model.sdc
   write_sdc -no_timestamp $model_sdc
   set channel [open $model_sdc r]
