@@ -149,7 +149,7 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 11,907
      - ``010_handoff_views.rst``
    * - hand-off views with earliest arcs, release 1.0 database built again
-     - views of 847aac8, read-back of 9bb66f8
+     - views and read-back of d879184
      - views, read-back against flat timing, power at SS
      - +40.5 (FF +270.8)
      - 0
