@@ -12,8 +12,9 @@ The release 1.0 database was built again by the flow. Its final timing
 equals the clean run's (setup +40.5 ps and hold +12.1 ps at SS,
 +270.8 ps and +6.8 ps at FF). ``make handoff handoff-check`` ran on a copy of
 that database with 4 threads in 30 minutes, and ``make views-commit`` copied
-the new Liberty files into ``views/``. Both ran again on commit d879184, after
-the last change to the scripts, and wrote the same views byte for byte. The LEF came out byte-identical to
+the new Liberty files into ``views/``. ``make handoff handoff-check`` ran
+again on commit d879184, after the last change to the scripts, passed, and
+wrote the committed LEF and Liberty files byte for byte. The LEF came out byte-identical to
 the committed one, and the power reports equal those of run 010.
 
 What the model carries
