@@ -157,4 +157,4 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      -
      -
      - 11,907
-     - ``011_views_earliest_arcs.rst``
+     - ``012_views_earliest_arcs.rst``
