@@ -9,7 +9,11 @@ arrival order, a nine-stage threshold, the reset stretch, the FIFO grid), the
 changed plan was reviewed again from the requirements and the changed plan
 only, which gave P1 to P8. The reset gating of the port handshakes, the error
 event bit, the clock-tree and grid changes and the new outline were reviewed
-the same way, which gave Q1 to Q9. The last column names the testbench run
+the same way, which gave Q1 to Q9. Release 1.1, the threshold floor made
+as a functional ECO on release 1.0's routed database, was reviewed from the
+requirements and the plan's section on it, which gave E1 to E4, and the
+implemented change was reviewed again from the requirements and this
+project's plan only, which gave E5 to E13. The last column names the testbench run
 or flow report that covers each case; a case marked open is not fixed in
 this version.
 
@@ -182,3 +186,69 @@ this version.
      - low
      - Corrected in the plan.
      - run record "Thinner power via stacks"
+   * - E1
+     - The register file's flops sit behind one write-enable gate per register. Clocked from an existing gate, the 16 ``FLOOR`` flops would get no edge on a write to ``FLOOR`` (a write of 0x0400 reads back and applies as 0), and on ``K``'s gate a write of ``K`` = 14 would load 14 into ``FLOOR``. Such a patch also differs from the resynthesized netlist, which has a gate of its own.
+     - high
+     - ``FLOOR`` has its own write-enable gate (``u_apb_regs.u_floor_gate``), brought from the copy's netlist as a new cell on the ``pclk`` tree and listed under the frozen check's exceptions with the added flops; its insertion delay is measured with the other added sinks.
+     - bench ``floor`` on the copy (writes of ``FLOOR`` and ``K`` read back apart); sign-off ``equiv`` of the ECO database against the copy's netlist; ``make floor-checks`` (insertion of the added sinks)
+   * - E2
+     - A signed-off database has a filler in every empty site, and the round removes the old decision gates. With every unchanged cell locked, the new flops, compares, muxes and hold cells find only the holes of the removed gates, and removing fillers fails the frozen check unless it is listed.
+     - high
+     - Each new cell takes the nearest run of abutting fillers that is at least its width, only those fillers are removed, every other cell stays locked while the new cells are legalized, and the gaps are filled again at the end. Removed gates and fillers are listed as frozen exceptions from the ECO log.
+     - ``check_placement`` in each ECO step; sign-off ``frozen`` and ``placement`` on the ECO database
+   * - E3
+     - Placed beside their fan-in (the core configuration in the south strip) but clocked from their lane's configuration gate in the lane band, lane 0's ``FLOOR`` flops would hang 16 clock pins 100 to 130 um away on an unbuffered net of about 3 kohm and 25 fF, some 50 ps against the 30 ps left under the 350 ps insertion limit, and skewed against the decision flops.
+     - medium
+     - Each new flop is placed beside the existing sinks of the clock net that it joins, and insertion delay and skew are measured on every added sink.
+     - ``make floor-checks``: ``check_clock`` lists each added sink's insertion at SS and FF
+   * - E4
+     - Matched by name, the copied cones' reset and ``test_mode`` inputs would join the synchronizer output and the port nets, adding branches of over 100 um to nets whose drivers were sized for a few nearby buffers; with only hold repaired, slew and capacitance would first be seen at sign-off.
+     - medium
+     - Each cone input joins the nearest start net that carries the same signal (a leaf of its buffer tree), and the round repairs slew, capacitance and fanout on the touched nets before routing.
+     - ECO log ``7_3_route`` (6 slew violations on touched nets, 13 buffers); sign-off ``electrical`` on the ECO database
+   * - E5
+     - A filler carries no metal, so release 1.0's router may have run other nets' M2 over any filler run. A new flop or gate has M2 inside it, and such a wire would short with it, while only the nets whose pins changed are routed again.
+     - high as written in the plan
+     - Not a fault of the flow: the detailed router checks every net, so a held net's wire across a new cell is reported as a violation and ripped up by the router, and each ECO step ended with 0 routing violations. The plan now says so.
+     - ECO logs (0 routing violations after each step); sign-off ``routing`` and ``drc`` on the ECO database
+   * - E6
+     - The plan's table did not route the hold rounds, so every net split by a hold cell would be left open.
+     - high as written in the plan
+     - Not a fault of the flow: each hold round and the delay step legalize the new cells, route the nets that they split and extract again. The plan's table now says so.
+     - ECO logs ``7_4`` to ``7_7``; sign-off ``routing`` and ``lvs`` on the ECO database
+   * - E7
+     - Sixteen flops added to one existing clock leaf slow it by about 11 to 26 ps at SS, which in lane 0 could pass the 350 ps insertion limit, and shift the existing sinks on that leaf.
+     - medium
+     - The patch puts at most four new flops on a leaf, the one whose same-named registers are nearest, and the 16 register-file flops hang on their own new gate. Insertion and skew are measured on every sink, with each added sink listed.
+     - ``make floor-checks`` (``check_clock`` at SS and FF, with the added sinks)
+   * - E8
+     - No step repairs setup, and a delay cell costs about 35 ps of setup at SS, so a short pin with little setup slack would fail setup once delayed.
+     - medium
+     - Setup is reported before and after each step and held to 35.5 ps by the ECO's own goal; the delay step skips a pin whose SS setup slack is under 80 ps and reports it.
+     - ECO logs (setup before and after each step); sign-off ``slack`` and ``goals`` on the ECO database
+   * - E9
+     - The plan said nothing of the frozen table, and "removed until none is left" could remove a release 1.0 cell whose only load is a port.
+     - medium
+     - The plan now describes the frozen table and its exceptions; a port counts as a load, and the removed gates equal the patch's prediction.
+     - sign-off ``frozen`` on the ECO database, with the exceptions from ``make floor-frozen``
+   * - E10
+     - Random vectors missed three changed handshake registers, so the endpoints called unchanged rest on the proof, whose scope the plan did not state.
+     - low
+     - The plan now states the ABC proof's scope (every register's next state, registers matched by name, ``scan_en`` at 0) and that sign-off's equivalence check compares ports, outputs, registers, clocks, resets and macro inputs of the final database with the copy's netlist.
+     - ABC proof in ``make floor-patch``; sign-off ``equiv`` and ``rtl`` on the ECO database
+   * - E11
+     - After a write of 0 to 0x044, release 1.0 ends the access with ``apb_pslverr`` and leaves ``DIRTY`` clear, while release 1.1 completes it and sets ``DIRTY``, so "every register read equals release 1.0's" does not hold for sequences that touch 0x044.
+     - low
+     - The specification limits the compatibility to access sequences that do not address 0x044 and warns that a probe of 0x044 raises a slave error on release 1.0.
+     - bench ``floor`` on the copy, release 1.0's bench (0x044 gives ``apb_pslverr``)
+   * - E12
+     - The plan's chain lengths did not add up against release 1.0's chains.
+     - low
+     - The plan now gives each chain's length in both releases from the chain reports.
+     - ``make scan-shift`` on the ECO database
+   * - E13
+     - The plan was silent on the crossing of the new register bits into the core, on antennas after the reroute and on which hand-off views change.
+     - low
+     - The new bits fall under the existing qualified crossing of the configuration registers; each routing step checks antennas; the LEF is compared with release 1.0's and the Liberty views are rebuilt.
+     - sign-off ``crossings`` and ``antenna`` on the ECO database; ``cmp`` of the two releases' LEF views
+

@@ -229,11 +229,15 @@ returns the register to 0 and leaves the lanes on the core's copy until the
 next apply. A core reset clears the core's copy, and the transfer after the
 reset reloads it with the other registers.
 
-With ``FLOOR`` at 0, release 1.1 gives exactly the records and register reads
-of release 1.0, because ``P > T`` already implies ``P > 0`` and ``max(T, 0)``
-is ``T``. Release 1.0 has no ``FLOOR``. There, an access to 0x044 ends with
-``apb_pslverr`` high and changes nothing, as for any unlisted address, so a
-read of 0x044 tells the two releases apart.
+With ``FLOOR`` at 0, and for every access sequence that does not address
+0x044, release 1.1 gives exactly the records and register reads of release
+1.0, because ``P > T`` already implies ``P > 0`` and ``max(T, 0)`` is ``T``.
+Release 1.0 has no ``FLOOR``. There, an access to 0x044 ends with
+``apb_pslverr`` high and changes nothing, as for any unlisted address. In
+release 1.1 a write to 0x044 sets ``DIRTY`` and waits during a transfer like
+any configuration write. Both releases read 0x044 as data 0 after reset, so
+only ``apb_pslverr`` tells them apart, and a driver that probes the address
+must expect a slave error from release 1.0.
 
 Records
 -------

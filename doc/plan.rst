@@ -252,3 +252,152 @@ comes to about 27,000 cells in the flow's mapping for speed, against the
 cells each, the nine-stage threshold of about 4,400, and the line buffer,
 schedule, delay line, queue and configuration copy. The shared logic is
 about 5,000 cells.
+
+Release 1.1: threshold floor
+----------------------------
+
+Release 1.1 adds the ``FLOOR`` register, which bounds the threshold from
+below (see "Saluda-CFAR interface", section Threshold floor). It is made as a
+functional ECO on release 1.0's signed-off routed database, so that the
+placement, clock tree and timing of release 1.0 are kept and only the new
+logic is placed and routed. Release 1.0's RTL, scripts and database stay as
+they are. The RTL change is ``eco/rtl.patch``, which ``make floor-src``
+applies with the model, testbench and case patches to a copy of release
+1.0's sources in ``build/floor/src``.
+
+RTL change
+~~~~~~~~~~
+
+``floor`` is the most significant field of the configuration structure
+(bits 324 to 309), so the bit positions of the other fields and the names of
+their registers are those of release 1.0. The register file decodes word
+0x011 as ``FLOOR`` and gives it a write-enable gate of its own
+(``u_apb_regs.u_floor_gate``), because every other register's gate opens
+only on a write to that register. ``FLOOR`` is a configuration register, so
+it sets ``DIRTY``, is held during a transfer and reaches the core with
+``APPLY`` like ``K``. The decision stage compares the power with ``FLOOR``
+beside its compare with ``T`` and loads ``max(T, FLOOR)`` into the record's
+threshold field, so the pipeline depth and the sequencer's flush count stay
+as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New flops
+     - Clock
+     - Placed beside
+   * - ``u_apb_regs.registers[324:309]``
+     - ``pclk`` through ``u_apb_regs.u_floor_gate``, a new gate on the ``pclk`` tree
+     - the register file's other flops, in the south strip
+   * - ``u_config_copy.core_config[324:309]``
+     - ``clk`` through the copy gate of the configuration copy
+     - the leaf of the copy gate's tree whose sinks are nearest, in the south strip
+   * - ``g_lane[i].u_lane.lane_config[324:309]``, for each lane
+     - ``clk`` through the lane's configuration gate
+     - the leaf of that gate's tree whose sinks are nearest, in the lane's band
+
+The 64 flops are scan flops (``SDFHx1``), each joined to a chain of its own
+clock domain near it: each group of new flops breaks the link of the nearest
+chain of its clock and is threaded in there, and the groups are spread so
+that the chains stay within a few flops of each other. The ``pclk`` chain is
+the only one of its clock and takes all 16 register-file flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Release 1.0
+     - Release 1.1
+   * - 0, 3
+     - ``clk``
+     - 1,152
+     - 1,160
+   * - 1, 2, 4, 5
+     - ``clk``
+     - 1,153
+     - 1,160
+   * - 6
+     - ``clk``
+     - 1,153
+     - 1,157
+   * - 7
+     - ``pclk``
+     - 441
+     - 457
+
+Each new lane and core-configuration flop joins the leaf of its gate's tree
+whose same-named registers are nearest, at most four on one leaf, so that a
+leaf's load grows by at most four flop pins and a few um of wire. The new
+register-file gate joins the nearest ``pclk`` leaf. The new ``pclk`` to
+``clk`` bits (``registers[324:309]`` to ``core_config[324:309]``) fall under
+the existing qualified crossing of the configuration registers.
+
+Patch
+~~~~~
+
+The copy synthesizes with release 1.0's script to 62,212 cells, 8,584 flops
+and 43 clock gates, against 61,603, 8,520 and 42. A structural comparison is
+of no use, because the synthesis maps most cones differently once the input
+changes. ``flow/floor_patch.py`` compares the two designs by function
+instead. It simulates the routed database's netlist and the copy's netlist
+with the same random and directed values on every register, port and macro
+output (1,052,672 vectors), and takes an endpoint (a register's data pin, a
+clock gate's enable or a macro input) as changed when its signature differs.
+Of 9,220 endpoints, 72 changed: the two lanes' ``detect`` and
+``detect_threshold`` registers, the APB read data and response registers and
+the configuration handshake's ``request``, ``apply_pending``, ``apply_taken``
+and ``dirty``, whose cones take the new decode. The patch is the part of each
+changed or new endpoint's cone in the copy's netlist that no net of the
+database already carries. A net whose signature equals one in the database
+(at least 64 ones and 64 zeros) is taken from the database, from the copy of
+that signal nearest to where the patch cell goes: a leaf of its buffer tree,
+never the root. The result, 800 logic cells, the 64 flops and the new gate,
+with 586 start nets reused and 538 start gates left without a load, is
+proved equal to the copy's netlist by ABC before it is applied, with
+registers matched by name and ``scan_en`` at 0. Random vectors rarely reach a
+write to 0x044 during a transfer, so a first round missed three handshake
+registers. It failed that proof, and its counterexamples became directed
+vectors of the second. Gates left without a load are removed until none is
+left, with a port counting as a load. The 538 removed are exactly the gates
+that the patch file predicts from the rewired endpoints' old cones. The sign-off command's
+equivalence check then compares the final ECO database with the copy's
+netlist (ports, outputs, registers, clocks, resets and macro inputs).
+
+ECO stage
+~~~~~~~~~
+
+Each step writes a database in ``build/floor/saluda_cfar``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Step
+   * - ``7_1_patch.odb``
+     - new cells at their targets, changed endpoints rewired, gates without a load removed until none is left
+   * - ``7_2_place.odb``
+     - each new cell takes the nearest run of abutting fillers that is at least its width; only those fillers are removed, every other cell is locked while the new cells are legalized; new flops stitched into chains
+   * - ``7_3_route.odb``
+     - slew, capacitance and fanout repaired on the nets whose pins changed, with every other net held; those nets lose their wires and are routed again, globally and in detail
+   * - ``7_4_hold.odb``, ``7_5_hold.odb``
+     - two rounds of hold repair to 10 ps at SS and FF with the test inputs free, repaired 2 ps above that aim on extracted parasitics; the new cells go into filler runs as above, the nets that they split are routed again, and the result is extracted and timed
+   * - ``7_6_delay.odb``
+     - a delay cell (``HB1xp67``) in front of each load pin that the rounds leave below 10 ps, up to three, except where SS setup slack is under 80 ps; routed and extracted like a round
+   * - ``6_final.odb``, ``6_final.gds``
+     - release 1.0's final step: fill, parasitics, reports, picture and GDS
+
+The router checks every net, not only the rerouted ones, so a wire of a held
+net that crosses a new cell's metal is reported and ripped up by it; each
+step ends with no routing violation and no antenna violation. Setup is
+reported before and after each step, and sign-off holds it to 35.5 ps.
+
+The frozen check compares the ECO database with release 1.0's final one in
+ports, pins, pin order, outline, placement and clock tree. Its exceptions are
+written from the ECO logs by ``make floor-frozen`` into
+``signoff/saluda_cfar_floor.frozen.toml``: the 538 removed gates, and the 64
+flops and the gate added to the clock tree. Fill cells are not compared by
+the check, so the removed fillers are counted in the logs. The LEF view is
+unchanged, since pins and outline are kept and it obstructs whole layers;
+the Liberty views change with the new loads and paths and are rebuilt from
+the ECO database.

@@ -30,9 +30,13 @@ proc overlaps {a b} {
 }
 
 # utilization
+# Fill cells are left out, so that a filled final database reads as placed.
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$placed_area / ([um [$core dx]] * [um [$core dy]])}]

@@ -39,26 +39,31 @@ $(FLOOR_BUILD)/1_synth.v: $(STAMPS)/floor_synth.md5 | $(SYNTH_LIBS)
 	  yosys -q -l $(FLOOR_BUILD)/logs/1_synth.log -c flow/synth.tcl
 
 # ECO stages after the patch is placed: repair and route of the touched nets,
-# two rounds of hold repair, then release 1.0's own finish and GDS steps
+# two rounds of hold repair, delay cells on what they leave short, then
+# release 1.0's own finish and GDS steps
 FLOOR_LOGS := $(FLOOR_BUILD)/logs
 FLOOR_REPORTS := $(FLOOR_BUILD)/reports
 SETTINGS_FLOOR := $(SETTINGS_ECO) flow/settings/floor.tcl flow/floor_room.tcl
 
 .PHONY: floor-route floor-hold floor-final floor-gds
 floor-route: $(FLOOR_BUILD)/7_3_route.odb
-floor-hold: $(FLOOR_BUILD)/7_5_hold.odb
+floor-hold: $(FLOOR_BUILD)/7_7_delay.odb
 floor-final: $(FLOOR_BUILD)/6_final.odb
 floor-gds: $(FLOOR_BUILD)/6_final.gds
 
 $(eval $(call stamp,floor_route,$(SETTINGS_FLOOR) flow/floor_route.tcl $(BUILD)/6_final.odb $(FLOOR_BUILD)/7_2_place.odb))
 $(eval $(call stamp,floor_hold1,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BUILD)/7_3_route.odb))
 $(eval $(call stamp,floor_hold2,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BUILD)/7_4_hold.odb))
-$(eval $(call stamp,floor_finish,$(SETTINGS_FINISH) flow/finish.tcl $(FLOOR_BUILD)/7_5_hold.odb))
+$(eval $(call stamp,floor_delay,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_BUILD)/7_5_hold.odb))
+$(eval $(call stamp,floor_delay2,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_BUILD)/7_6_delay.odb))
+$(eval $(call stamp,floor_finish,$(SETTINGS_FINISH) flow/finish.tcl $(FLOOR_BUILD)/7_7_delay.odb))
 $(eval $(call stamp,floor_gds,flow/gds.py $(FLOOR_BUILD)/6_final.def))
 $(STAMPS)/floor_route.md5: $(FLOOR_BUILD)/7_2_place.odb
 $(STAMPS)/floor_hold1.md5: $(FLOOR_BUILD)/7_3_route.odb
 $(STAMPS)/floor_hold2.md5: $(FLOOR_BUILD)/7_4_hold.odb
-$(STAMPS)/floor_finish.md5: $(FLOOR_BUILD)/7_5_hold.odb
+$(STAMPS)/floor_delay.md5: $(FLOOR_BUILD)/7_5_hold.odb
+$(STAMPS)/floor_delay2.md5: $(FLOOR_BUILD)/7_6_delay.odb
+$(STAMPS)/floor_finish.md5: $(FLOOR_BUILD)/7_7_delay.odb
 $(STAMPS)/floor_gds.md5: $(FLOOR_BUILD)/6_final.odb
 
 $(FLOOR_BUILD)/7_3_route.odb: $(STAMPS)/floor_route.md5
@@ -82,9 +87,26 @@ $(FLOOR_BUILD)/7_5_hold.odb: $(STAMPS)/floor_hold2.md5
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_5_hold.log; exit 1; }
 	@grep -E '^floor (hold|room|wires|route)' $(FLOOR_LOGS)/7_5_hold.log
 
-$(FLOOR_BUILD)/6_final.odb: $(STAMPS)/floor_finish.md5
+# load pins that the repair rounds leave short get delay cells of their own
+$(FLOOR_BUILD)/7_6_delay.odb: $(STAMPS)/floor_delay.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	INPUT_DB=$(FLOOR_BUILD)/7_5_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	  $(ROUTE_OPENROAD) flow/floor_delay.tcl > $(FLOOR_LOGS)/7_6_delay.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_6_delay.log; exit 1; }
+	@grep -E '^floor (delay|room|wires|route)' $(FLOOR_LOGS)/7_6_delay.log
+
+# A second pass takes the pins that the first pass's estimate left short
+# once its wires are extracted; with none short it writes its input unchanged.
+$(FLOOR_BUILD)/7_7_delay.odb: $(STAMPS)/floor_delay2.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	INPUT_DB=$(FLOOR_BUILD)/7_6_delay.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	  $(ROUTE_OPENROAD) flow/floor_delay.tcl > $(FLOOR_LOGS)/7_7_delay.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_7_delay.log; exit 1; }
+	@grep -E '^floor (delay|room|wires|route)' $(FLOOR_LOGS)/7_7_delay.log
+
+$(FLOOR_BUILD)/6_final.odb: $(STAMPS)/floor_finish.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	INPUT_DB=$(FLOOR_BUILD)/7_7_delay.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
 	  QT_QPA_PLATFORM=offscreen $(ROUTE_OPENROAD) flow/finish.tcl > $(FLOOR_LOGS)/6_final.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/6_final.log; exit 1; }
 	@grep -E '^final ' $(FLOOR_LOGS)/6_final.log
@@ -103,9 +125,14 @@ $(FLOOR_BUILD)/6_final.gds: $(STAMPS)/floor_gds.md5
 FLOOR_CHECK_DIRS := GATESIM_DIR=$(FLOOR_DIR)/gatesim POWER_DIR=$(FLOOR_DIR)/power STAMPS=$(FLOOR_DIR)/stamps
 FLOOR_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FLOOR_SRC)/design.json'))['bench']['files']))")
 
+# the sinks that the ECO added, whose insertion delay check_clock lists
+FLOOR_ADDED_SINKS := $(FLOOR_REPORTS)/added_sinks.txt
+
 .PHONY: floor-checks
 floor-checks: $(FLOOR_BUILD)/6_final.odb $(FLOOR_SRC)/design.json
+	@grep -E '^floor added .* (SDF|DFF|ICG)' $(FLOOR_LOGS)/7_1_patch.log | awk '{ print $$3 }' > $(FLOOR_ADDED_SINKS)
 	@status=0; \
+	CLOCK_ADDED=$(FLOOR_ADDED_SINKS) \
 	$(MAKE) --no-print-directory -k scan-shift x-check power-ratios check_clock $(FLOOR_CHECK_DIRS) \
 	  GATESIM_DB=$(FLOOR_BUILD)/6_final.odb SCAN_CHAINS=$(FLOOR_REPORTS)/scan_chains.txt \
 	  POWER_DB=$(FLOOR_BUILD)/6_final.odb POWER_SPEF=$(FLOOR_BUILD)/6_final.spef POWER_BENCH="$(FLOOR_BENCH)" \
@@ -132,8 +159,8 @@ floor-views-commit: floor-views
 	cp $(COMMITTED_VIEWS:%=$(FLOOR_DIR)/handoff/%) views/1.1/
 
 # the frozen check's exceptions, from the ECO logs, written into signoff/
-FLOOR_ECO_LOGS := $(foreach step,7_1_patch 7_2_place 7_3_route 7_4_hold 7_5_hold,$(FLOOR_LOGS)/$(step).log)
+FLOOR_ECO_LOGS := $(foreach step,7_1_patch 7_2_place 7_3_route 7_4_hold 7_5_hold 7_6_delay 7_7_delay,$(FLOOR_LOGS)/$(step).log)
 
 .PHONY: floor-frozen
-floor-frozen: $(FLOOR_BUILD)/7_5_hold.odb
+floor-frozen: $(FLOOR_BUILD)/7_7_delay.odb
 	$(PYTHON) flow/floor_frozen.py $(FLOOR_ECO_LOGS) --out signoff/$(TOP)_floor.frozen.toml

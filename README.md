@@ -80,7 +80,7 @@ Open:
   pin. With a BUFx4 driving each input, flat timing reads clock-to-output up
   to 6.9 ps later and input hold up to 3.2 ps worse than the views at SS
   (`doc/integration.rst`). Their earliest and latest arcs otherwise come
-  within 0.5 ps of flat timing (`runs/011_views_earliest_arcs.rst`).
+  within 0.5 ps of flat timing (`runs/012_views_earliest_arcs.rst`).
 - The SRAM macros have typical-only views, so their timing rests on a 10%
   derate and their power is an estimate.
 - The DRC deck ran on a sample of 46 of 228 windows, as sign-off draws them.
@@ -92,6 +92,27 @@ Open:
   the machine, against the 20-minute aim; global placement sets its time.
 - The bench runs take 45 s together, and sign-off notes that over 40 s slows
   gate-level simulation and mutants.
+
+## Release 1.1: threshold floor
+
+Release 1.1 adds the `FLOOR` register (0x044), a lower bound on the CFAR
+threshold: a cell is a detection when P > T and P > `FLOOR`, and the record
+carries max(T, `FLOOR`). With `FLOOR` at 0 every record and register read
+equals release 1.0's for access sequences that do not address 0x044
+(`doc/interface.rst`). It is made as a functional ECO on release 1.0's
+signed-off routed database, which stays as it is: the RTL, model, testbench
+and case changes are patches in `eco/` that `make floor-src` applies to a
+copy, and the ECO stage (`doc/plan.rst`, section "Release 1.1: threshold
+floor") brings the copy's changed logic into release 1.0's final database.
+
+State at this commit: the copy passes its function checks (bench with the
+new `floor` run, 100% coverage, mutants at release 1.0's bars). The ECO
+patch (865 cells added, 538 removed, 72 endpoints rewired) is proved equal
+to the copy's netlist, placed, repaired and routed, and its hold rounds and
+delay cells brought hold to +12.4 ps at SS and +10.0 ps at FF with setup at
++39.9 ps (ECO log of step `7_6_delay`; one scan link stayed at 9.97 ps and
+goes to a second delay pass). The ECO's sign-off run, its views and the
+project's checks on its database have not run yet at this commit.
 
 ## Use
 
