@@ -21,7 +21,7 @@ all: final views
 # Release 1.1 follows on release 1.0's final database: the ECO, its sign-off
 # configuration and the same project checks on the ECO database.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
-signoff: final views floor-final floor-gds floor-views
+signoff: final views floor-src floor-final floor-gds floor-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k scan-shift x-check power-ratios check_clock check_floorplan \

@@ -392,6 +392,16 @@ net that crosses a new cell's metal is reported and ripped up by it; each
 step ends with no routing violation and no antenna violation. Setup is
 reported before and after each step, and sign-off holds it to 35.5 ps.
 
+The resynthesized difference sets the ECO's bounds on its own size. The patch
+that it gives is 865 cells (800 gates, 64 flops and one clock gate). Repair
+of the touched nets and hold repair of the paths that the reroute disturbs
+are allowed as many cells again, so at most 1,730 cells may be added. Each
+patch cell joins about two start nets (the 586 reused nets, the inputs of the
+538 removed gates and the 72 rewired endpoints), and the detailed router may
+rip up about as many again around them, so at most 3,460 nets may be routed
+again. The sign-off configuration holds both as goals, with hold at least
+10 ps and setup at least 35.5 ps (release 1.0's 40.5 ps less 5 ps).
+
 The frozen check compares the ECO database with release 1.0's final one in
 ports, pins, pin order, outline, placement and clock tree. Its exceptions are
 written from the ECO logs by ``make floor-frozen`` into

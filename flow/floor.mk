@@ -56,14 +56,16 @@ $(eval $(call stamp,floor_hold1,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BU
 $(eval $(call stamp,floor_hold2,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BUILD)/7_4_hold.odb))
 $(eval $(call stamp,floor_delay,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_BUILD)/7_5_hold.odb))
 $(eval $(call stamp,floor_delay2,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_BUILD)/7_6_delay.odb))
-$(eval $(call stamp,floor_finish,$(SETTINGS_FINISH) flow/finish.tcl $(FLOOR_BUILD)/7_7_delay.odb))
+$(eval $(call stamp,floor_open,$(SETTINGS_ECO) flow/floor_open.tcl $(FLOOR_BUILD)/7_7_delay.odb))
+$(eval $(call stamp,floor_finish,$(SETTINGS_FINISH) flow/finish.tcl $(FLOOR_BUILD)/7_8_open.odb))
 $(eval $(call stamp,floor_gds,flow/gds.py $(FLOOR_BUILD)/6_final.def))
 $(STAMPS)/floor_route.md5: $(FLOOR_BUILD)/7_2_place.odb
 $(STAMPS)/floor_hold1.md5: $(FLOOR_BUILD)/7_3_route.odb
 $(STAMPS)/floor_hold2.md5: $(FLOOR_BUILD)/7_4_hold.odb
 $(STAMPS)/floor_delay.md5: $(FLOOR_BUILD)/7_5_hold.odb
 $(STAMPS)/floor_delay2.md5: $(FLOOR_BUILD)/7_6_delay.odb
-$(STAMPS)/floor_finish.md5: $(FLOOR_BUILD)/7_7_delay.odb
+$(STAMPS)/floor_open.md5: $(FLOOR_BUILD)/7_7_delay.odb
+$(STAMPS)/floor_finish.md5: $(FLOOR_BUILD)/7_8_open.odb
 $(STAMPS)/floor_gds.md5: $(FLOOR_BUILD)/6_final.odb
 
 $(FLOOR_BUILD)/7_3_route.odb: $(STAMPS)/floor_route.md5
@@ -104,9 +106,18 @@ $(FLOOR_BUILD)/7_7_delay.odb: $(STAMPS)/floor_delay2.md5
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_7_delay.log; exit 1; }
 	@grep -E '^floor (delay|room|wires|route)' $(FLOOR_LOGS)/7_7_delay.log
 
+# Nets that an earlier session made and the incremental router did not take
+# are made again and routed, and the step fails if any net is left without a wire.
+$(FLOOR_BUILD)/7_8_open.odb: $(STAMPS)/floor_open.md5
+	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
+	INPUT_DB=$(FLOOR_BUILD)/7_7_delay.odb OUTPUT_DB=$@ REPORT_DIR=$(FLOOR_REPORTS) \
+	  $(ROUTE_OPENROAD) flow/floor_open.tcl > $(FLOOR_LOGS)/7_8_open.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_8_open.log; exit 1; }
+	@grep -E '^floor (open|route)' $(FLOOR_LOGS)/7_8_open.log | grep -v 'made again'
+
 $(FLOOR_BUILD)/6_final.odb: $(STAMPS)/floor_finish.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
-	INPUT_DB=$(FLOOR_BUILD)/7_7_delay.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	INPUT_DB=$(FLOOR_BUILD)/7_8_open.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
 	  QT_QPA_PLATFORM=offscreen $(ROUTE_OPENROAD) flow/finish.tcl > $(FLOOR_LOGS)/6_final.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/6_final.log; exit 1; }
 	@grep -E '^final ' $(FLOOR_LOGS)/6_final.log
@@ -122,7 +133,9 @@ $(FLOOR_BUILD)/6_final.gds: $(STAMPS)/floor_gds.md5
 	@tail -n 1 $(FLOOR_LOGS)/6_gds.log
 
 # the project's own checks on the ECO database, each in folders of its own
-FLOOR_CHECK_DIRS := GATESIM_DIR=$(FLOOR_DIR)/gatesim POWER_DIR=$(FLOOR_DIR)/power STAMPS=$(FLOOR_DIR)/stamps
+# The stamps stay in the common folder: a folder of their own would hide the
+# stamps of release 1.0's stages from the sub-make, which would then rebuild them.
+FLOOR_CHECK_DIRS := GATESIM_DIR=$(FLOOR_DIR)/gatesim POWER_DIR=$(FLOOR_DIR)/power
 FLOOR_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FLOOR_SRC)/design.json'))['bench']['files']))")
 
 # the sinks that the ECO added, whose insertion delay check_clock lists
@@ -142,7 +155,7 @@ floor-checks: $(FLOOR_BUILD)/6_final.odb $(FLOOR_SRC)/design.json
 	exit $$status
 
 # hand-off views of the ECO database, in a folder of their own
-FLOOR_VIEWS := VIEWS_DB=$(FLOOR_BUILD)/6_final.odb VIEWS_DIR=$(FLOOR_DIR)/handoff STAMPS=$(FLOOR_DIR)/stamps
+FLOOR_VIEWS := VIEWS_DB=$(FLOOR_BUILD)/6_final.odb VIEWS_DIR=$(FLOOR_DIR)/handoff
 
 .PHONY: floor-views floor-handoff floor-handoff-check floor-views-commit
 floor-views: $(FLOOR_BUILD)/6_final.odb $(FLOOR_BUILD)/6_final.gds
@@ -159,8 +172,22 @@ floor-views-commit: floor-views
 	cp $(COMMITTED_VIEWS:%=$(FLOOR_DIR)/handoff/%) views/1.1/
 
 # the frozen check's exceptions, from the ECO logs, written into signoff/
-FLOOR_ECO_LOGS := $(foreach step,7_1_patch 7_2_place 7_3_route 7_4_hold 7_5_hold 7_6_delay 7_7_delay,$(FLOOR_LOGS)/$(step).log)
+FLOOR_ECO_LOGS := $(foreach step,7_1_patch 7_2_place 7_3_route 7_4_hold 7_5_hold 7_6_delay 7_7_delay 7_8_open,$(FLOOR_LOGS)/$(step).log)
 
 .PHONY: floor-frozen
-floor-frozen: $(FLOOR_BUILD)/7_7_delay.odb
+floor-frozen: $(FLOOR_BUILD)/7_8_open.odb
 	$(PYTHON) flow/floor_frozen.py $(FLOOR_ECO_LOGS) --out signoff/$(TOP)_floor.frozen.toml
+
+# picture of the ECO database with every cell that it added highlighted
+FLOOR_PICTURE := $(FLOOR_REPORTS)/floor_added.png
+FLOOR_COMPONENTS = awk '/^COMPONENTS/ { f = 1 } /^END COMPONENTS/ { f = 0 } f && $$1 == "-" && $$3 !~ /^FILLER/ { print $$2 }' $(1) | sort
+
+.PHONY: floor-picture
+floor-picture: $(FLOOR_BUILD)/6_final.def $(BUILD)/6_final.def
+	$(call FLOOR_COMPONENTS,$(BUILD)/6_final.def) > $(FLOOR_REPORTS)/start_cells.txt
+	$(call FLOOR_COMPONENTS,$(FLOOR_BUILD)/6_final.def) > $(FLOOR_REPORTS)/final_cells.txt
+	comm -13 $(FLOOR_REPORTS)/start_cells.txt $(FLOOR_REPORTS)/final_cells.txt > $(FLOOR_REPORTS)/added_cells.txt
+	INPUT_DB=$(FLOOR_BUILD)/6_final.odb ADDED_CELLS=$(FLOOR_REPORTS)/added_cells.txt PICTURE=$(FLOOR_PICTURE) \
+	  QT_QPA_PLATFORM=offscreen $(ROUTE_OPENROAD) flow/floor_picture.tcl > $(FLOOR_LOGS)/floor_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOOR_LOGS)/floor_picture.log; exit 1; }
+	@grep '^floor picture' $(FLOOR_LOGS)/floor_picture.log

@@ -158,3 +158,24 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      -
      - 11,907
      - ``012_views_earliest_arcs.rst``
+   * - release 1.1 patch, proved and placed on release 1.0's final database
+     - flow of 345ab80
+     - ECO patch and placement (``7_2_place.odb``)
+     - not timed
+     - not timed
+     - not timed
+     -
+     -
+     - 11,907 + 865 cells - 538
+     - ``011_threshold_floor_patch.rst``
+   * - release 1.1 ECO: repair, hold rounds, delay cells, fill, sign-off
+     - flow of ceb1bcf with the second delay pass
+     - ECO final database, GDS, sign-off
+     - +39.9 (FF +270.6)
+     - 0
+     - +12.4 (FF +11.0)
+     -
+     - 0
+     - 11,996
+     - ``013_release_1_1_eco.rst``
+

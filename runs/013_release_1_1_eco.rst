@@ -1,0 +1,98 @@
+Release 1.1 ECO: repair, hold and sign-off
+==========================================
+
+This run takes the placed patch of ``011_threshold_floor_patch.rst`` through
+the rest of the ECO stage on release 1.0's final database (rebuilt at commit
+d76b126 from an empty build folder, byte for byte as in the clean run) and
+signs off the result. The flow is that of commit ceb1bcf with the second
+delay pass; the database is ``build/floor/saluda_cfar/6_final.odb``.
+
+Repair and routing of the touched nets
+--------------------------------------
+
+The patch changed the pins of 1,713 nets. Repair of slew, capacitance and
+fanout ran with every other signal net held (62,413 nets), found six slew
+violations on nets that the patch had lengthened and buffered them::
+
+  floor touched: 1713 nets whose pins changed
+  [INFO RSZ-0034] Found 6 slew violations.
+  [INFO RSZ-0038] Inserted 13 buffers in 6 nets.
+  floor room: 13 cells placed for repair of touched nets, 75 fillers removed
+  floor wires: removed from 1726 nets
+  floor route: 0 violations, 0 antenna nets
+
+Hold
+----
+
+After that route, hold at FF was -21.9 ps and 105 load pins were below the
+10 ps aim with the test inputs free, most of them the new lane ``FLOOR``
+flops' data pins and scan links near the patch::
+
+  floor hold before ff: setup WNS 270.8 ps TNS 0.0 ps, hold WNS -21.9 ps TNS -160.7 ps
+  floor hold before: 105 load pins below 10 ps, test inputs free
+
+The first repair round added 433 buffers and met the aim on its own
+estimate, but after routing and extraction 45 pins were still short and FF
+hold was -6.6 ps. The cause is the estimate: repair times the nets that it
+changes from placement, and the routed wires of those short nets came out
+lighter. The second round repeated the first round's view and changed
+nothing that held (3 cells, the same 45 pins). A delay cell (``HB1xp67``) in
+front of each of the 45 pins, placed at the pin, then brought every pin but
+one above the aim, and a second delay pass took the last one, the scan link
+``g_lane[1].u_lane.u_lane_queue.entry[234]/SI`` at 9.97 ps::
+
+  floor hold after ff: setup WNS 270.6 ps TNS 0.0 ps, hold WNS -6.6 ps TNS -41.2 ps   (7_5)
+  floor delay after ff: setup WNS 270.6 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps    (7_6)
+  floor delay after: 1 load pins below 10 ps, test inputs free
+  floor delay after ss: setup WNS 39.9 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps     (7_7)
+  floor delay after ff: setup WNS 270.6 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+  floor delay after: 0 load pins below 10 ps, test inputs free
+
+Release 1.0's three short scan links (6.8 to 8.6 ps at FF) are among the
+pins that the delay cells serve, such as ``u_lane_queue.entry[201]/SI``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells added
+     - Fillers removed
+     - Nets that lost their wires
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+   * - ``7_1``, ``7_2`` patch and placement
+     - 865 (538 removed)
+     - 3,889
+     -
+     -
+     -
+   * - ``7_3`` repair and route
+     - 13
+     - 75
+     - 1,726
+     - +40.0
+     - -7.9 / -21.9
+   * - ``7_4`` hold round
+     - 433
+     - 1,299
+     - 853
+     - +40.0
+     - +2.6 / -6.6
+   * - ``7_5`` hold round
+     - 3
+     - 9
+     - 6
+     - +40.0
+     - +2.6 / -6.6
+   * - ``7_6`` delay cells
+     - 45
+     - 90
+     - 80
+     - +39.9
+     - +12.4 / +10.0
+   * - ``7_7`` delay cells
+     - 1
+     - 2
+     - 2
+     - +39.9
+     - +12.4 / +11.0

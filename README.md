@@ -109,10 +109,14 @@ State at this commit: the copy passes its function checks (bench with the
 new `floor` run, 100% coverage, mutants at release 1.0's bars). The ECO
 patch (865 cells added, 538 removed, 72 endpoints rewired) is proved equal
 to the copy's netlist, placed, repaired and routed, and its hold rounds and
-delay cells brought hold to +12.4 ps at SS and +10.0 ps at FF with setup at
-+39.9 ps (ECO log of step `7_6_delay`; one scan link stayed at 9.97 ps and
-goes to a second delay pass). The ECO's sign-off run, its views and the
-project's checks on its database have not run yet at this commit.
+delay cells brought hold to +12.4 ps at SS and +11.0 ps at FF with setup at
++39.9 ps (ECO log of step `7_7_delay`). The first sign-off run of that
+database failed: 841 nets that the patch and repair had made in an earlier
+session were never routed, because the incremental router follows only
+nets made after it starts, and the route steps counted violations but not
+nets without wires (sign-off `lvs` and `parasitics`). A new step makes those
+nets again inside the router's session, routes them and fails if any net is
+left without a wire; the ECO database is not signed off at this commit.
 
 ## Use
 
