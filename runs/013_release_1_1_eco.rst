@@ -3,9 +3,10 @@ Release 1.1 ECO: repair, hold and sign-off
 
 This run takes the placed patch of ``011_threshold_floor_patch.rst`` through
 the rest of the ECO stage on release 1.0's final database (rebuilt at commit
-d76b126 from an empty build folder, byte for byte as in the clean run) and
-signs off the result. The flow is that of commit ceb1bcf with the second
-delay pass; the database is ``build/floor/saluda_cfar/6_final.odb``.
+d76b126 from an empty build folder, byte for byte as in the clean run), and
+ran the ECO's sign-off on the result. The flow is that of commit ceb1bcf
+with the second delay pass; the database is
+``build/floor/saluda_cfar/6_final.odb``.
 
 Repair and routing of the touched nets
 --------------------------------------
@@ -96,3 +97,46 @@ pins that the delay cells serve, such as ``u_lane_queue.entry[201]/SI``.
      - 2
      - +39.9
      - +12.4 / +11.0
+
+First sign-off run
+------------------
+
+``signoff run signoff/saluda_cfar_floor.toml`` on that database passed
+``frozen``, ``equiv``, ``slack``, ``electrical``, ``clocks``, ``crossings``,
+``placement``, ``grid`` and the other checks that had finished, and failed
+three (the run was stopped after them)::
+
+  FAIL  parasitics   0 of 3 items passed, 259 s
+        fail SS: 841 of 65144 loaded nets have no or partial parasitics (unrouted or open?): net8080, net8081, ...
+  FAIL  bench        15 of 16 items passed, 272 s
+        fail run/test=floor: BENCH FAIL, after: 0.000 ns: case file build/floor/src/tests/cases/floor.hex is missing
+  FAIL  lvs          6 of 7 items passed, 541 s
+        fail opens: 841 of 65149 nets open: floor_net_438 (floor_patch_343/A on M1 at 64.557 31.670 um does not reach floor_patch_344/Y), ...
+
+The 841 nets had no wire at all. They are the nets that the patch (step
+``7_1``, in its own session) and the slew repair made, 878 in step ``7_3``,
+of which the hold and delay steps later split and routed 37. The
+incremental global router follows only the nets that change after it starts
+in the same session, so it made no guides for them, and taking each net off
+its pins and putting it back did not make the router take it. The detailed
+router routes only what has guides and counts violations, not nets without
+wires, so every step reported 0 violations. The hold figures above were
+therefore taken with those nets unwired, which is no estimate at all for
+them.
+
+Step ``7_8_open`` makes each such net again inside the router's session,
+with its name, type and pins, routes it and fails if any net is left
+without a wire. Its run on step ``7_7`` took the 841 nets (840 signal nets
+and the clock net of the new ``FLOOR`` gate); the detailed router came down
+from 1,780 violations to 8 and then to none::
+
+  floor open before: 841 nets without a wire
+  [INFO DRT-0199]   Number of violations = 0.
+  floor route: 0 violations, 0 antenna nets, 0 nets without a wire
+
+The ``floor`` case is generated in the copy by ``make floor-src``, which the
+ECO steps did not call; ``make signoff`` now makes it first.
+
+Not run: the ECO's full sign-off, the project's checks, views, power and
+clock insertion on a routed ECO database.
+

@@ -62,6 +62,13 @@ checks passed, among them the committed views against the rebuilt ones and
 every figure against `runs/signoff.csv`. Every project check passed again,
 and `make handoff` and `make handoff-check` passed.
 
+In this session release 1.0 was rebuilt from an empty build folder at commit
+d76b126, byte for byte as in the clean run, and `make signoff` gave SIGNOFF
+PASS (29 checks) with every project check passing. The committed views were
+then rebuilt with the earliest clock-to-output arcs (finding V1, `runs/012_views_earliest_arcs.rst`);
+the LEF is unchanged, and `signoff run --only lock,rebuilt` passed on them.
+The database of release 1.0 is unchanged.
+
 Closed: the specification, the reference model and its cases, the RTL, the
 testbench with its coverage and mutant bars, synthesis, constraints for
 `func` and `shift`, floorplan, power grid, scan, placement, clock tree,
@@ -104,19 +111,64 @@ signed-off routed database, which stays as it is: the RTL, model, testbench
 and case changes are patches in `eco/` that `make floor-src` applies to a
 copy, and the ECO stage (`doc/plan.rst`, section "Release 1.1: threshold
 floor") brings the copy's changed logic into release 1.0's final database.
+Release 1.1 is not signed off yet.
 
-State at this commit: the copy passes its function checks (bench with the
-new `floor` run, 100% coverage, mutants at release 1.0's bars). The ECO
-patch (865 cells added, 538 removed, 72 endpoints rewired) is proved equal
-to the copy's netlist, placed, repaired and routed, and its hold rounds and
-delay cells brought hold to +12.4 ps at SS and +11.0 ps at FF with setup at
-+39.9 ps (ECO log of step `7_7_delay`). The first sign-off run of that
-database failed: 841 nets that the patch and repair had made in an earlier
-session were never routed, because the incremental router follows only
-nets made after it starts, and the route steps counted violations but not
-nets without wires (sign-off `lvs` and `parasitics`). A new step makes those
-nets again inside the router's session, routes them and fails if any net is
-left without a wire; the ECO database is not signed off at this commit.
+| Figure | Release 1.0 | Release 1.1 ECO (step `7_7_delay`) |
+| --- | --- | --- |
+| cells added / removed | | 1,360 / 538 (sign-off `frozen` on step `7_6`: 1,359 and 538, 2,405 nets routed again) |
+| setup at SS | +40.5 ps | +39.9 ps |
+| hold at SS / FF | +12.1 / +6.8 ps | +12.4 / +11.0 ps, 0 load pins below 10 ps |
+| scan chains | 1,152 to 1,153 (`clk`), 441 (`pclk`) | 1,157 to 1,160, 457 |
+| LEF view | | equal to release 1.0's (`cmp`) |
+
+The release 1.0 figures are those of the clean run, reproduced byte for byte
+in this session's rebuild of commit d76b126; the release 1.1 figures come
+from the ECO logs of that build (`runs/013_release_1_1_eco.rst`).
+
+Closed for release 1.1: the specification of `FLOOR`; the copy's model,
+cases and testbench with the five directed checks of the change, each seen to
+fail on a planted fault; the copy's function checks in CI (bench, 100%
+coverage, mutants at release 1.0's bars); the patch by functional comparison,
+proved equal to the copy's netlist; placement in filler runs with every
+other cell locked; repair of the touched nets; hold to 10 ps at SS and FF
+with delay cells on the pins that repair left short, among them release
+1.0's three scan links; the frozen table written from the ECO log (sign-off
+`frozen` passed on step `7_6`); the plan and the review of the change (E1 to
+E13); Liberty views with each output's earliest arc beside its latest
+(finding V1), rebuilt for release 1.0 and read back against flat timing
+within 0.5 ps; release 1.1's views wait for its routed database.
+
+Open for release 1.1:
+
+- The first sign-off run of the ECO database failed `lvs` and `parasitics`:
+  841 nets that the patch and the slew repair had made in an earlier session
+  were never routed, because the incremental router follows only nets made
+  after it starts, and the route steps counted violations but not nets
+  without wires. Step `7_8_open` makes those nets again in the router's
+  session and routes them, and fails if a net is left without a wire; it
+  ended with 0 routing violations, 0 antenna nets and every net wired
+  (`runs/013_release_1_1_eco.rst`). The hold figures above were taken with
+  those nets unwired. The ECO's sign-off, its views, power ratios and clock
+  insertion on the routed database were still running when this commit was
+  made. The route step itself should make the new nets in its own session;
+  that fix is not made yet.
+- The same sign-off run failed the `floor` bench run, whose case the copy had
+  not generated; `make signoff` now makes the copy's cases first.
+- `make signoff` of both releases from an empty build folder, `signoff run
+  --release` of the ECO configuration and the tag `v1.1` are not done.
+- The delay steps log each delay cell under the name they asked for, while
+  the tool appends a number (`floor_hold_delay_0` is `floor_hold_delay_08596`
+  in the database); the picture and the frozen figures read the database.
+- CI took 23 min 22 s on a clean checkout of commit 0daa4da while an ECO
+  route ran beside it; it was not measured with nothing else running. Its
+  time is set by release 1.0's own chain of synthesis (4 min), global
+  placement (12.6 min, 11.7 min at 8 threads) and placement (2 min), which
+  runs mostly on one core; the copy's function checks run beside it.
+
+| Release | Commit | State |
+| --- | --- | --- |
+| 1.0 | d76b126 (tag `v1.0`) | signed off |
+| 1.1 | not tagged | ECO in progress |
 
 ## Use
 
