@@ -137,6 +137,82 @@ from 1,780 violations to 8 and then to none::
 The ``floor`` case is generated in the copy by ``make floor-src``, which the
 ECO steps did not call; ``make signoff`` now makes it first.
 
-Not run: the ECO's full sign-off, the project's checks, views, power and
-clock insertion on a routed ECO database.
+Final database and second sign-off run
+--------------------------------------
+
+With every net wired, the final step reads::
+
+  final ss: setup WNS 39.1 ps TNS 0.0 ps, hold WNS 12.5 ps TNS 0.0 ps
+  final ff: setup WNS 270.4 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps
+
+The newly wired nets moved FF hold from +11.0 to +8.5 ps, below the ECO's
+10 ps goal, because the hold rounds and delay passes had timed those nets
+without wires. A delay pass after step ``7_8`` is the next step; it was not
+run in this session.
+
+The project's checks on the ECO database (``make floor-checks``) all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+   * - cells (without fill), flops
+     - 64,037, 8,520
+     - 64,859, 8,584
+   * - setup SS, hold SS / FF
+     - +40.5, +12.1 / +6.8 ps
+     - +39.1, +12.5 / +8.5 ps
+   * - ``clk`` insertion and skew, SS
+     - 232.6 to 335.6 ps, 103.1 ps
+     - 237.9 to 338.6 ps, 100.7 ps
+   * - ``clk`` insertion and skew, FF
+     - 153.5 to 231.4 ps, 77.9 ps
+     - 156.2 to 234.1 ps, 77.9 ps
+   * - ``pclk`` insertion and skew, SS
+     - 153.2 to 201.6 ps, 48.5 ps
+     - 155.8 to 231.0 ps, 75.2 ps
+   * - ``pclk`` insertion and skew, FF
+     - 95.2 to 129.1 ps, 34.0 ps
+     - 96.8 to 139.3 ps, 42.5 ps
+   * - power, standard cells at SS: full, partial, idle
+     - 21.11, 8.39, 2.03 mW (39.7%, 9.6%)
+     - 21.24, 8.45, 2.05 mW (39.8%, 9.6%)
+   * - scan chains
+     - 1,152 to 1,153 and 441
+     - 1,157 to 1,160 and 457; every chain shifts its length
+   * - utilization (fill left out), SLVT, gated flops
+     - 56.5%, 0%, 97.9%
+     - 56.9%, 0%, 97.9% (8,401 of 8,584)
+
+The 65 added sinks arrive at 314.7 to 320.3 ps on ``clk`` at SS, below that
+clock's latest sink (``g_lane[0].u_lane.u_lane_queue.entry[95]``, 338.6 ps,
+a release 1.0 register). On ``pclk`` the new gate sits at 180.3 ps, and its
+16 flops are now the latest sinks of that clock (``u_apb_regs.registers[314]``
+at 231.0 ps), which raised ``pclk`` skew from 48.5 to 75.2 ps at SS, well
+inside the 350 ps limit but against the aim that no added sink be the
+latest; the gate drives its 16 flops without a buffer.
+
+The LEF view of the ECO database equals release 1.0's (``cmp``), and the
+Liberty views were rebuilt from it into ``views/1.1``.
+
+The second sign-off run (``--record``) passed 29 checks and failed one goal::
+
+  PASS  parasitics   3 of 3 items passed, 274 s
+  PASS  frozen       7 of 7 items passed, 446 s
+  PASS  lvs          7 of 7 items passed, 570 s
+  PASS  drc          3 of 3 items passed, 1697 s
+  PASS  rtl          7 of 7 items passed, 1960 s
+  FAIL  goals        5 of 6 items passed, 0 s
+          fail hold_slack_ns: 0.005837 (at least 0.01)
+  SIGNOFF FAIL saluda_cfar_floor (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+
+Hold is +11.5 ps at SS and +8.5 ps at FF in ``func`` and +5.8 ps at FF in
+``shift``, whose worst path the hold steps did not see, since they judge the
+functional constraints with the test inputs free. The frozen figures were
+1,360 cells added (at most 1,730), 538 removed, none moved or resized, and
+3,329 nets routed again (at most 3,460). The hold miss stands in
+``signoff/pending``; the next step is a delay pass on the wired database
+that also reads the shift constraints.
 

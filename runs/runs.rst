@@ -168,12 +168,12 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      -
      - 11,907 + 865 cells - 538
      - ``011_threshold_floor_patch.rst``
-   * - release 1.1 ECO: repair, hold rounds, delay cells, fill, sign-off
-     - flow of ceb1bcf with the second delay pass
+   * - release 1.1 ECO: repair, hold rounds, delay cells, routing of the unwired nets, fill, sign-off
+     - flow of 7e9b38a
      - ECO final database, GDS, sign-off
-     - +39.9 (FF +270.6)
+     - +39.1 (FF +270.4)
      - 0
-     - +12.4 (FF +11.0)
+     - +12.5 (FF +8.5)
      -
      - 0
      - 11,996

@@ -117,3 +117,26 @@ min = 0.010
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0355
+
+# bounds from the patch of 865 cells that the resynthesized difference gives
+# (the plan's section on release 1.1): twice that in cells, four times in nets
+[[goal]]
+figure = "cells_added"
+max = 1730
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3460
+
+# hand-off views of the ECO database, copied into views/1.1 by make floor-views-commit
+[[rebuilt]]
+committed = "views/1.1/saluda_cfar.lef"
+built = "build/floor/handoff/saluda_cfar.lef"
+
+[[rebuilt]]
+committed = "views/1.1/saluda_cfar_ss.lib"
+built = "build/floor/handoff/saluda_cfar_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/saluda_cfar_ff.lib"
+built = "build/floor/handoff/saluda_cfar_ff.lib"

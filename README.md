@@ -113,62 +113,84 @@ copy, and the ECO stage (`doc/plan.rst`, section "Release 1.1: threshold
 floor") brings the copy's changed logic into release 1.0's final database.
 Release 1.1 is not signed off yet.
 
-| Figure | Release 1.0 | Release 1.1 ECO (step `7_7_delay`) |
+| Figure | Release 1.0 | Release 1.1 ECO |
 | --- | --- | --- |
-| cells added / removed | | 1,360 / 538 (sign-off `frozen` on step `7_6`: 1,359 and 538, 2,405 nets routed again) |
-| setup at SS | +40.5 ps | +39.9 ps |
-| hold at SS / FF | +12.1 / +6.8 ps | +12.4 / +11.0 ps, 0 load pins below 10 ps |
+| cells without fill, flops | 64,037, 8,520 | 64,859, 8,584 (1,360 added, 538 removed) |
+| setup at SS | +40.5 ps | +39.1 ps |
+| hold at SS / FF (final report, `func`) | +12.1 / +6.8 ps | +12.5 / +8.5 ps |
+| hold, sign-off worst over modes and corners | +6.8 ps | +5.8 ps (goal at least 10 ps, missed) |
+| `clk` insertion, skew at SS | 232.6 to 335.6 ps, 103.1 ps | 237.9 to 338.6 ps, 100.7 ps |
+| `pclk` insertion, skew at SS | 153.2 to 201.6 ps, 48.5 ps | 155.8 to 231.0 ps, 75.2 ps |
+| power of standard cells at SS: full, partial, idle | 21.11, 8.39, 2.03 mW | 21.24, 8.45, 2.05 mW (39.8%, 9.6%) |
 | scan chains | 1,152 to 1,153 (`clk`), 441 (`pclk`) | 1,157 to 1,160, 457 |
 | LEF view | | equal to release 1.0's (`cmp`) |
 
-The release 1.0 figures are those of the clean run, reproduced byte for byte
-in this session's rebuild of commit d76b126; the release 1.1 figures come
-from the ECO logs of that build (`runs/013_release_1_1_eco.rst`).
+Release 1.0's figures are those of the clean run, reproduced byte for byte
+in this session's rebuild of commit d76b126. Release 1.1's come from the ECO
+database built in that folder by the flow of commit 7e9b38a, its final
+report and `make floor-checks`, all of which passed
+(`runs/013_release_1_1_eco.rst`).
+
+The ECO configuration's sign-off run on that database
+(`signoff run signoff/saluda_cfar_floor.toml --record`) passed 29 checks,
+among them `frozen`, `equiv` and `rtl` against the copy, `lvs`, `drc`,
+`routing`, `parasitics`, `slack`, `ir`, `gatesim`, `bench`, `coverage`,
+`mutants` and `rebuilt` (the views in `views/1.1`), and failed one goal:
+hold is +5.8 ps at its worst (goal 10 ps), so the verdict is SIGNOFF FAIL,
+with the miss listed in `signoff/pending`. Setup is +39.1 ps (goal 35.5 ps),
+1,360 cells were added (goal at most 1,730) and the frozen figures and drop
+pass. Its figures are in `runs/signoff.csv`.
 
 Closed for release 1.1: the specification of `FLOOR`; the copy's model,
 cases and testbench with the five directed checks of the change, each seen to
 fail on a planted fault; the copy's function checks in CI (bench, 100%
 coverage, mutants at release 1.0's bars); the patch by functional comparison,
 proved equal to the copy's netlist; placement in filler runs with every
-other cell locked; repair of the touched nets; hold to 10 ps at SS and FF
-with delay cells on the pins that repair left short, among them release
-1.0's three scan links; the frozen table written from the ECO log (sign-off
-`frozen` passed on step `7_6`); the plan and the review of the change (E1 to
+other cell locked; repair of the touched nets; hold rounds and delay cells
+on the pins that repair left short, among them release 1.0's three scan
+links; routing of every net, with a step that fails on a net without a wire;
+the frozen table written from the ECO log; the project's checks on the ECO
+database (scan shift through all eight chains, four-state, clock insertion
+with every added sink, SLVT and gated-flop shares, power ratios at the three
+loads, floorplan); the views of the ECO database, whose LEF equals release
+1.0's; the plan and the review of the change (E1 to
 E13); Liberty views with each output's earliest arc beside its latest
 (finding V1), rebuilt for release 1.0 and read back against flat timing
-within 0.5 ps; release 1.1's views wait for its routed database.
+within 0.5 ps, and built for release 1.1 (not yet read back).
 
 Open for release 1.1:
 
-- The first sign-off run of the ECO database failed `lvs` and `parasitics`:
-  841 nets that the patch and the slew repair had made in an earlier session
-  were never routed, because the incremental router follows only nets made
-  after it starts, and the route steps counted violations but not nets
-  without wires. Step `7_8_open` makes those nets again in the router's
-  session and routes them, and fails if a net is left without a wire; it
-  ended with 0 routing violations, 0 antenna nets and every net wired
-  (`runs/013_release_1_1_eco.rst`). The hold figures above were taken with
-  those nets unwired. The ECO's sign-off, its views, power ratios and clock
-  insertion on the routed database were still running when this commit was
-  made. The route step itself should make the new nets in its own session;
-  that fix is not made yet.
-- The same sign-off run failed the `floor` bench run, whose case the copy had
-  not generated; `make signoff` now makes the copy's cases first.
+- Hold is +5.8 ps in sign-off (+8.5 ps at FF in the final report) against
+  the ECO's 10 ps goal. The hold rounds and
+  delay passes reached +11.0 ps, but 841 nets that the patch and the slew
+  repair had made in an earlier session were not routed until step
+  `7_8_open`, because the incremental router follows only nets made after it
+  starts and the route steps counted violations, not nets without wires.
+  Once wired, those nets moved FF hold to +8.5 ps. A delay pass after step
+  `7_8` is the next step; the route step should also make the new nets in its
+  own session, so that hold is repaired on wired nets. Listed in
+  `signoff/pending`.
+- On `pclk` the 16 new `FLOOR` flops are now the latest sinks (231.0 ps at
+  SS, skew 75.2 ps against 48.5 ps), because the new gate drives them without
+  a buffer. On `clk` no added sink is the latest (314.7 to 320.3 ps against
+  338.6 ps).
 - `make signoff` of both releases from an empty build folder, `signoff run
-  --release` of the ECO configuration and the tag `v1.1` are not done.
+  --release` of the ECO configuration, `make floor-handoff-check` (the
+  Liberty read-back of release 1.1's views) and the tag `v1.1` are not done.
 - The delay steps log each delay cell under the name they asked for, while
   the tool appends a number (`floor_hold_delay_0` is `floor_hold_delay_08596`
   in the database); the picture and the frozen figures read the database.
-- CI took 23 min 22 s on a clean checkout of commit 0daa4da while an ECO
-  route ran beside it; it was not measured with nothing else running. Its
-  time is set by release 1.0's own chain of synthesis (4 min), global
-  placement (12.6 min, 11.7 min at 8 threads) and placement (2 min), which
-  runs mostly on one core; the copy's function checks run beside it.
+- CI passed in 26 min 15 s on a clean checkout of commit daf1a1a, run at low
+  priority beside an ECO route, and in 23 min 22 s on commit 0daa4da beside
+  another; it was not measured with nothing else running. Its time is set by
+  release 1.0's own chain of synthesis (4 min), global placement (12.6 min,
+  11.7 min at 8 threads) and placement (2 min), which runs mostly on one
+  core; the copy's function checks run beside it.
 
 | Release | Commit | State |
 | --- | --- | --- |
 | 1.0 | d76b126 (tag `v1.0`) | signed off |
-| 1.1 | not tagged | ECO in progress |
+| 1.1 | not tagged | ECO database built; hold at FF open |
 
 ## Use
 
