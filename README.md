@@ -203,8 +203,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/saluda_cfar.toml --only lock,design,bench,coverage,mutants`
-beside the flow through placement. `signoff run --early` reads the globally
+It runs `signoff run signoff/saluda_cfar.toml --only lock,design,bench,coverage,mutants`,
+the same checks of release 1.1's copy (`signoff/saluda_cfar_floor.toml`),
+and the flow through placement side by side. `signoff run --early` reads the globally
 placed database while repair and detailed placement go on, and the
 floorplan and cell checks read the placed one. Measured part by part on a
 shared machine, the function checks take about 8 minutes and the flow side
@@ -222,7 +223,10 @@ insertion, cells, floorplan); it fails if any of them fails. From an empty
 build folder it took 3 h 10 min on this machine. `make handoff`
 writes into `build/saluda_cfar/handoff/`. Stage targets: `make synth`,
 `floorplan`, `pdn`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`,
-`final`, `views`, and `make reset-window` for the reset timing of the
+`final`, `views`; for release 1.1 `make floor-src` (the patched copy),
+`floor-synth`, `floor-patch`, `floor-eco-place`, `floor-route`, `floor-hold`,
+`floor-final`, `floor-gds`, `floor-views`, `floor-checks`, `floor-frozen`
+and `floor-picture`, each on release 1.0's final database; and `make reset-window` for the reset timing of the
 interface specification; `make cases` regenerates `tests/cases` from the
 reference model, `make model-check` checks the model, and `make -C
 tests/unit` runs the unit benches.
