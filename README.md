@@ -180,12 +180,12 @@ Open for release 1.1:
 - The delay steps log each delay cell under the name they asked for, while
   the tool appends a number (`floor_hold_delay_0` is `floor_hold_delay_08596`
   in the database); the picture and the frozen figures read the database.
-- CI passed in 26 min 15 s on a clean checkout of commit daf1a1a, run at low
-  priority beside an ECO route, and in 23 min 22 s on commit 0daa4da beside
-  another; it was not measured with nothing else running. Its time is set by
-  release 1.0's own chain of synthesis (4 min), global placement (12.6 min,
-  11.7 min at 8 threads) and placement (2 min), which runs mostly on one
-  core; the copy's function checks run beside it.
+- CI passed in 23 min 48 s on a clean checkout of commit 455a657 with
+  nothing else running, against the 20-minute aim. The function checks of
+  both releases finished in about 10 minutes; the time is set by release
+  1.0's own chain of synthesis (4 min), global placement (12.6 min, 11.7 min
+  at 8 threads) and placement (2 min), which runs mostly on one core and
+  cannot change without changing release 1.0's database.
 
 | Release | Commit | State |
 | --- | --- | --- |
