@@ -21,15 +21,29 @@ all: final views
 # Release 1.1 follows on release 1.0's final database: the ECO, its sign-off
 # configuration and the same project checks on the ECO database.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
-signoff: final views floor-src floor-final floor-gds floor-views
+#
+# Release 1.0's sign-off run and checks go beside the ECO stage, which starts
+# from release 1.0's final database, so the two share the machine in two jobs.
+# The ECO database's checks come last: they share stamps with release 1.0's.
+# Each part runs whatever the other gives, and the target fails if any fails.
+.PHONY: signoff-1.0 signoff-1.1-run
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-1.0 signoff-1.1-run || status=1; \
+	$(MAKE) --no-print-directory -k floor-checks || status=1; \
+	exit $$status
+
+signoff-1.0: final views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) -k scan-shift x-check power-ratios check_clock check_floorplan \
+	$(MAKE) --no-print-directory -k scan-shift x-check power-ratios check_clock check_floorplan \
 	  GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb || status=1; \
 	INPUT_DB=$(BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
-	signoff run signoff/$(TOP)_floor.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_floor || status=1; \
-	$(MAKE) -k floor-checks || status=1; \
 	exit $$status
+
+# release 1.0's views first, since the views of both share a stamp
+signoff-1.1-run: views floor-src floor-final floor-gds floor-views
+	signoff run signoff/$(TOP)_floor.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_floor
 
 # continuous integration: function checks of both releases, the flow through
 # placement, the early constraint check and the floorplan and cell checks

@@ -43,7 +43,10 @@ $(FLOOR_BUILD)/1_synth.v: $(STAMPS)/floor_synth.md5 | $(SYNTH_LIBS)
 # release 1.0's own finish and GDS steps
 FLOOR_LOGS := $(FLOOR_BUILD)/logs
 FLOOR_REPORTS := $(FLOOR_BUILD)/reports
-SETTINGS_FLOOR := $(SETTINGS_ECO) flow/settings/floor.tcl flow/floor_room.tcl
+SETTINGS_FLOOR := $(SETTINGS_ECO) flow/settings/floor.tcl flow/floor_room.tcl flow/floor_nets.tcl
+# hold in shift mode, which the steps judge in a session of their own
+FLOOR_SHIFT_SDC := constraints/shift.sdc
+FLOOR_SHIFT := flow/floor_shift.tcl $(FLOOR_SHIFT_SDC)
 
 .PHONY: floor-route floor-hold floor-final floor-gds
 floor-route: $(FLOOR_BUILD)/7_3_route.odb
@@ -52,11 +55,11 @@ floor-final: $(FLOOR_BUILD)/6_final.odb
 floor-gds: $(FLOOR_BUILD)/6_final.gds
 
 $(eval $(call stamp,floor_route,$(SETTINGS_FLOOR) flow/floor_route.tcl $(BUILD)/6_final.odb $(FLOOR_BUILD)/7_2_place.odb))
-$(eval $(call stamp,floor_hold1,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BUILD)/7_3_route.odb))
-$(eval $(call stamp,floor_hold2,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_BUILD)/7_4_hold.odb))
-$(eval $(call stamp,floor_delay,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_BUILD)/7_5_hold.odb))
-$(eval $(call stamp,floor_delay2,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_BUILD)/7_6_delay.odb))
-$(eval $(call stamp,floor_open,$(SETTINGS_ECO) flow/floor_open.tcl $(FLOOR_BUILD)/7_7_delay.odb))
+$(eval $(call stamp,floor_hold1,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_SHIFT) $(FLOOR_BUILD)/7_3_route.odb))
+$(eval $(call stamp,floor_hold2,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_SHIFT) $(FLOOR_BUILD)/7_4_hold.odb))
+$(eval $(call stamp,floor_delay,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_SHIFT) $(FLOOR_BUILD)/7_5_hold.odb))
+$(eval $(call stamp,floor_delay2,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_SHIFT) $(FLOOR_BUILD)/7_6_delay.odb))
+$(eval $(call stamp,floor_open,$(SETTINGS_ECO) flow/floor_nets.tcl flow/floor_open.tcl $(FLOOR_BUILD)/7_7_delay.odb))
 $(eval $(call stamp,floor_finish,$(SETTINGS_FINISH) flow/finish.tcl $(FLOOR_BUILD)/7_8_open.odb))
 $(eval $(call stamp,floor_gds,flow/gds.py $(FLOOR_BUILD)/6_final.def))
 $(STAMPS)/floor_route.md5: $(FLOOR_BUILD)/7_2_place.odb
@@ -77,14 +80,14 @@ $(FLOOR_BUILD)/7_3_route.odb: $(STAMPS)/floor_route.md5
 
 $(FLOOR_BUILD)/7_4_hold.odb: $(STAMPS)/floor_hold1.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
-	INPUT_DB=$(FLOOR_BUILD)/7_3_route.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	INPUT_DB=$(FLOOR_BUILD)/7_3_route.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
 	  $(ROUTE_OPENROAD) flow/floor_hold.tcl > $(FLOOR_LOGS)/7_4_hold.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_4_hold.log; exit 1; }
 	@grep -E '^floor (hold|room|wires|route)' $(FLOOR_LOGS)/7_4_hold.log
 
 $(FLOOR_BUILD)/7_5_hold.odb: $(STAMPS)/floor_hold2.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
-	INPUT_DB=$(FLOOR_BUILD)/7_4_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	INPUT_DB=$(FLOOR_BUILD)/7_4_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
 	  $(ROUTE_OPENROAD) flow/floor_hold.tcl > $(FLOOR_LOGS)/7_5_hold.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_5_hold.log; exit 1; }
 	@grep -E '^floor (hold|room|wires|route)' $(FLOOR_LOGS)/7_5_hold.log
@@ -92,7 +95,7 @@ $(FLOOR_BUILD)/7_5_hold.odb: $(STAMPS)/floor_hold2.md5
 # load pins that the repair rounds leave short get delay cells of their own
 $(FLOOR_BUILD)/7_6_delay.odb: $(STAMPS)/floor_delay.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
-	INPUT_DB=$(FLOOR_BUILD)/7_5_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	INPUT_DB=$(FLOOR_BUILD)/7_5_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
 	  $(ROUTE_OPENROAD) flow/floor_delay.tcl > $(FLOOR_LOGS)/7_6_delay.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_6_delay.log; exit 1; }
 	@grep -E '^floor (delay|room|wires|route)' $(FLOOR_LOGS)/7_6_delay.log
@@ -101,7 +104,7 @@ $(FLOOR_BUILD)/7_6_delay.odb: $(STAMPS)/floor_delay.md5
 # once its wires are extracted; with none short it writes its input unchanged.
 $(FLOOR_BUILD)/7_7_delay.odb: $(STAMPS)/floor_delay2.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
-	INPUT_DB=$(FLOOR_BUILD)/7_6_delay.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
+	INPUT_DB=$(FLOOR_BUILD)/7_6_delay.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
 	  $(ROUTE_OPENROAD) flow/floor_delay.tcl > $(FLOOR_LOGS)/7_7_delay.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_7_delay.log; exit 1; }
 	@grep -E '^floor (delay|room|wires|route)' $(FLOOR_LOGS)/7_7_delay.log

@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings/eco.tcl
 source [file dirname [info script]]/settings/floor.tcl
 source [file dirname [info script]]/floor_room.tcl
+source [file dirname [info script]]/floor_nets.tcl
 set_thread_count $thread_count
 set output [file rootname $::env(OUTPUT_DB)]
 
@@ -60,6 +61,14 @@ set input_spef ${output}_input.spef
 set ::env(FLOOR_SPEF) $input_spef
 exec openroad -exit -no_init -threads $thread_count [info script] >@ stdout 2>@ stderr
 unset ::env(FLOOR_SPEF)
+
+# load pins short in shift mode, judged in a session of their own (flow/floor_shift.tcl)
+set shift_pins_file ${output}_shift_pins.txt
+exec env INPUT_DB=$::env(INPUT_DB) FLOOR_SHIFT_SPEF=$input_spef FLOOR_SHIFT_OUT=$shift_pins_file \
+  openroad -exit -no_init -threads $thread_count [file dirname [info script]]/floor_shift.tcl >@ stdout 2>@ stderr
+set channel [open $shift_pins_file]
+set shift_short [string trim [read $channel]]
+close $channel
 estimate_parasitics -placement
 foreach scene {ss ff} {
   read_spef -corner $scene $input_spef
@@ -72,6 +81,15 @@ report_slack before
 unset_case_analysis [get_ports $free_test_ports]
 set short [short_hold_pins $floor_hold_aim]
 puts "floor delay before: [llength $short] load pins below $floor_hold_aim ps, test inputs free"
+set shift_only {}
+foreach pin $shift_short {
+  if {$pin ni $short} {
+    lappend shift_only $pin
+    puts "floor short $pin: in shift mode"
+  }
+}
+puts "floor delay before: [llength $shift_only] more load pins below $floor_hold_aim ps in shift mode"
+set short [lsort [concat $short $shift_only]]
 foreach pin $short {
   puts "floor short $pin"
 }
@@ -117,11 +135,14 @@ for {set pass 0} {$pass < 3 && [llength $short] > 0} {incr pass} {
       puts [format "floor short %s: setup slack %.1f ps, no delay cell" $pin $setup_slack]
       continue
     }
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set iterm [sta::sta_to_db_pin $load]
+    lassign [$iterm getAvgXY] found x y
     set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     insert_buffer -buffer_cell $floor_delay_cell -load_pins $load \
       -location $location -buffer_name floor_hold_delay_$index -net_name floor_hold_net_$index
-    puts "floor added floor_hold_delay_$index ($floor_delay_cell): hold on $pin"
+    # the tool appends a number to the name that it is given, so the cell is read back from the pin
+    set delay_cell [[[$iterm getNet] getFirstOutput] getInst]
+    puts "floor added [$delay_cell getName] ($floor_delay_cell): hold on $pin"
     incr index
   }
   set short [short_hold_pins $floor_hold_aim]
@@ -170,32 +191,12 @@ foreach inst [concat $inserted $moved] {
   }
 }
 dict for {name net} $stale {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  floor_remake_net $block $net
 }
-puts "floor wires: removed from [dict size $stale] nets"
+puts "floor wires: removed from [dict size $stale] nets, each made again for routing"
 global_route -end_incremental -congestion_report_file $report_dir/[file tail $output]_congestion.rpt
 
-set_thread_count $route_thread_count
-detailed_route \
-  -output_drc $report_dir/[file tail $output]_drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 5 \
-  -verbose 1
-set_thread_count $thread_count
-
-set route_violations 0
-set channel [open $report_dir/[file tail $output]_drc.rpt]
-foreach line [split [read $channel] "\n"] {
-  if {[string match "*violation type*" $line]} {
-    incr route_violations
-  }
-}
-close $channel
-set antenna_nets [check_antennas -report_file $report_dir/[file tail $output]_antennas.rpt]
-puts "floor route: $route_violations violations, $antenna_nets antenna nets"
+floor_detailed_route $block $report_dir $output
 
 write_db $::env(OUTPUT_DB)
 

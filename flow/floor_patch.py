@@ -895,19 +895,28 @@ def run(arguments):
         reasons = {}
         leaf_load = collections.Counter()
 
+        # A new clock gate joins a leaf that already clocks gates of the start,
+        # so that its registers get the insertion delay of their peers behind
+        # those gates; a leaf of the registers' own subtree is later by a
+        # gate's and a buffer's delay.
+        def clocks_gate(sinks):
+            return any(design.cell(sink) is not None and design.cell(sink).gate for sink in sinks)
+
         def join_tree(inst, root, desired, reason):
             tree_leaves = leaves(root)
             name = stem(inst)
+            is_gate = cells[copy.insts[inst][0]].gate
             ranked = []
             for net, sinks in tree_leaves.items():
                 family = [sink for sink in sinks if stem(sink) == name] or sinks
                 nearest = min(family, key=lambda sink: distance(design.position(sink), desired))
-                ranked.append((leaf_load[net] >= arguments.leaf_sinks, not any(stem(sink) == name for sink in sinks),
+                ranked.append((leaf_load[net] >= arguments.leaf_sinks, is_gate and not clocks_gate(sinks),
+                               not any(stem(sink) == name for sink in sinks),
                                distance(design.position(nearest), desired), net, nearest))
             if not ranked:
                 raise SystemExit('floor_patch: the clock of %s has no leaf in the start' % inst)
             ranked.sort()
-            _, _, _, net, nearest = ranked[0]
+            net, nearest = ranked[0][-2:]
             leaf_load[net] += 1
             clock_nets[inst] = net
             placements[inst] = design.position(nearest)

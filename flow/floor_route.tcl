@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings/eco.tcl
 source [file dirname [info script]]/settings/floor.tcl
 source [file dirname [info script]]/floor_room.tcl
+source [file dirname [info script]]/floor_nets.tcl
 set_thread_count $thread_count
 set output [file rootname $::env(OUTPUT_DB)]
 
@@ -131,43 +132,17 @@ foreach inst $moved {
 }
 set stale [lsort -unique $stale]
 
-# The incremental router follows the nets that change after it starts, so each
-# stale net is taken off its pins and put back once it has started.
+# Stale nets are made again once the incremental router has started, so that
+# it routes them (flow/floor_nets.tcl).
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 foreach name $stale {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  floor_remake_net $block [$block findNet $name]
 }
-puts "floor wires: removed from [llength $stale] nets"
+puts "floor wires: removed from [llength $stale] nets, each made again for routing"
 global_route -end_incremental -congestion_report_file $report_dir/[file tail $output]_congestion.rpt
-
-set_thread_count $route_thread_count
-detailed_route \
-  -output_drc $report_dir/[file tail $output]_drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 5 \
-  -verbose 1
-set_thread_count $thread_count
-
-set route_violations 0
-set channel [open $report_dir/[file tail $output]_drc.rpt]
-foreach line [split [read $channel] "\n"] {
-  if {[string match "*violation type*" $line]} {
-    incr route_violations
-  }
-}
-close $channel
-set antenna_nets [check_antennas -report_file $report_dir/[file tail $output]_antennas.rpt]
-puts "floor route: $route_violations violations, $antenna_nets antenna nets"
+floor_detailed_route $block $report_dir $output
 
 write_db $::env(OUTPUT_DB)

@@ -1,0 +1,93 @@
+# Nets and routing shared by the release 1.1 ECO steps.
+#
+# The incremental global router routes only the nets that are made or
+# connected after global_route -start_incremental. A net that an earlier
+# session made, or that changed before the start in this session, keeps no
+# guide and detailed routing leaves it without a wire. Such nets are therefore
+# made again after the start, with the same name, type, non-default rule and
+# pins. A port's net cannot be made again (its port does not join a new net in
+# a session with timing loaded), so its pins are taken off and put back
+# instead; that is enough for a net that release 1.0's database routed.
+
+proc floor_remake_net {block net} {
+  if {[llength [$net getBTerms]] > 0} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return $net
+  }
+  set name [$net getName]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  return $net
+}
+
+# signal and clock nets with two or more pins and no wire
+proc floor_open_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# detailed route and its counts; fails if any net is left without a wire
+proc floor_detailed_route {block report_dir output} {
+  global route_thread_count thread_count route_end_iteration
+  set_thread_count $route_thread_count
+  detailed_route \
+    -output_drc $report_dir/[file tail $output]_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  set_thread_count $thread_count
+
+  set route_violations 0
+  set channel [open $report_dir/[file tail $output]_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr route_violations
+    }
+  }
+  close $channel
+  set antenna_nets [check_antennas -report_file $report_dir/[file tail $output]_antennas.rpt]
+  set still_open [floor_open_nets $block]
+  puts "floor route: $route_violations violations, $antenna_nets antenna nets, [llength $still_open] nets without a wire"
+  if {[llength $still_open] > 0} {
+    foreach net [lrange $still_open 0 19] {
+      puts "floor still open [$net getName]"
+    }
+    error "floor: [llength $still_open] nets are left without a wire"
+  }
+}
