@@ -329,7 +329,19 @@ the only one of its clock and takes all 16 register-file flops.
 Each new lane and core-configuration flop joins the leaf of its gate's tree
 whose same-named registers are nearest, at most four on one leaf, so that a
 leaf's load grows by at most four flop pins and a few um of wire. The new
-register-file gate joins the nearest ``pclk`` leaf. The new ``pclk`` to
+register-file gate joins the ``pclk`` leaf that already clocks release 1.0's
+register gates nearest to its registers' loads (``clknet_leaf_3_pclk``,
+beside the write-enable gate ``u_apb_regs.g_mask[5]``). Behind it comes the buffer that the
+tree builder put behind that peer gate (``BUFx24``), and the 16 flops hang on
+the buffer's output beside it, so that they sit one gate and one buffer below
+the leaf like their peers' first level. The gate's output is a clock net with
+the leaf's non-default rule, as release 1.0's gate outputs are; the
+buffer's output reaches registers and has none, as release 1.0's leaves. The
+nearest leaf of all belongs to the register subtree
+(``clknet_2_2__leaf_pclk_regs``), and a gate there, driving its flops
+directly, put them a gate's delay after the latest release 1.0 sink (231.0 ps
+against 201.6 ps at SS in the first build of the ECO, run record "Release 1.1
+ECO: repair, hold and sign-off"). The new ``pclk`` to
 ``clk`` bits (``registers[324:309]`` to ``core_config[324:309]``) fall under
 the existing qualified crossing of the configuration registers.
 
@@ -379,13 +391,32 @@ Each step writes a database in ``build/floor/saluda_cfar``:
    * - ``7_2_place.odb``
      - each new cell takes the nearest run of abutting fillers that is at least its width; only those fillers are removed, every other cell is locked while the new cells are legalized; new flops stitched into chains
    * - ``7_3_route.odb``
-     - slew, capacitance and fanout repaired on the nets whose pins changed, with every other net held; those nets lose their wires and are routed again, globally and in detail
+     - slew, capacitance and fanout repaired on the nets whose pins changed, with every other net held; those nets are made again once the incremental router has started and are routed globally and in detail
    * - ``7_4_hold.odb``, ``7_5_hold.odb``
-     - two rounds of hold repair to 10 ps at SS and FF with the test inputs free, repaired 2 ps above that aim on extracted parasitics; the new cells go into filler runs as above, the nets that they split are routed again, and the result is extracted and timed
-   * - ``7_6_delay.odb``
-     - a delay cell (``HB1xp67``) in front of each load pin that the rounds leave below 10 ps, up to three, except where SS setup slack is under 80 ps; routed and extracted like a round
+     - two rounds of hold repair to 10 ps at SS and FF with the test inputs free, repaired 2 ps above that aim on extracted parasitics, then a delay cell on each load pin still below 10 ps, functional or in shift mode; the new cells go into filler runs as above, the nets that they split are made again and routed, and the result is extracted and timed
+   * - ``7_6_delay.odb``, ``7_7_delay.odb``
+     - two passes of delay cells (``HB1xp67``) in front of each load pin still below 10 ps, functional or in shift mode, up to three a pin, except where SS setup slack is under 80 ps; routed and extracted like a round. A pass or round with no short pin writes its input unchanged
+   * - ``7_8_open.odb``
+     - every net with two or more pins has a wire; a net without one is made again and routed, and the step fails if one is left
    * - ``6_final.odb``, ``6_final.gds``
      - release 1.0's final step: fill, parasitics, reports, picture and GDS
+
+The incremental global router routes only the nets that are made or
+connected after it starts. A net made in an earlier step, or changed in the
+same session before the start (the patch's nets, the slew repair's), keeps
+no route, and the first build of the ECO (run record "Release 1.1 ECO:
+repair, hold and sign-off") left 841 such nets without wires
+until a last step found them, after the hold rounds had judged them without
+parasitics. Each step therefore makes its changed nets again after the
+start, with name, type, non-default rule and pins, and fails on any net
+left without a wire. A port's net is taken off its pins and put back
+instead, since a port cannot join a new net in a timing session.
+
+Hold in shift mode is judged in a session of its own (``flow/floor_shift.tcl``)
+with the shift constraints, because the functional constraints make the
+reset ports a false path for hold and repair sees only those. Shift mode
+clocks ``rst_n`` like a chain input, and its paths into the core reset's
+stretch counter came to 5.8 ps at FF in the first build of the ECO (same run record).
 
 The router checks every net, not only the rerouted ones, so a wire of a held
 net that crosses a new cell's metal is reported and ripped up by it; each

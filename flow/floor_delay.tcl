@@ -119,7 +119,6 @@ global_route -start_incremental
 # A delay cell goes in front of each short load pin, and another while the
 # pin is still short, up to three, with the new short wires estimated.
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set setup_guard 80
 set index 0
 for {set pass 0} {$pass < 3 && [llength $short] > 0} {incr pass} {
   foreach pin $short {
@@ -131,7 +130,7 @@ for {set pass 0} {$pass < 3 && [llength $short] > 0} {incr pass} {
     # A delay cell costs about 35 ps of setup at SS, so a pin with less setup
     # slack than the guard keeps its hold miss and is reported.
     set setup_slack [get_property $load slack_max]
-    if {$setup_slack ne "" && $setup_slack < $setup_guard} {
+    if {$setup_slack ne "" && $setup_slack < $floor_setup_guard} {
       puts [format "floor short %s: setup slack %.1f ps, no delay cell" $pin $setup_slack]
       continue
     }

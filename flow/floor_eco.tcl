@@ -89,6 +89,30 @@ if {$::env(FLOOR_STEP) eq "patch"} {
     puts "floor added $name [dict get $cell master]: [dict get $cell reason]"
   }
 
+  # New clock nets are clock nets. A new gate's output takes the non-default
+  # rule of the leaf that clocks the gate, as release 1.0's gate outputs have
+  # the rule of the tree above them; a net that reaches registers has none,
+  # as release 1.0's leaves.
+  foreach cell [dict get $patch cells] {
+    set inst [$block findInst [dict get $cell name]]
+    switch -- [dict get $cell kind] {
+      gate {
+        set net [[$inst findITerm GCLK] getNet]
+        $net setSigType CLOCK
+        set rule [[[$inst findITerm CLK] getNet] getNonDefaultRule]
+        if {$rule ne "NULL"} {
+          $net setNonDefaultRule $rule
+        }
+        puts "floor clock net [$net getName]: clock, rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}]"
+      }
+      {clock buffer} {
+        set net [[$inst findITerm Y] getNet]
+        $net setSigType CLOCK
+        puts "floor clock net [$net getName]: clock, no rule"
+      }
+    }
+  }
+
   # changed endpoints
   set old_nets {}
   foreach rewire [dict get $patch rewires] {

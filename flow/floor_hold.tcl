@@ -128,6 +128,12 @@ foreach pin [lsort -unique [concat [short_hold_pins $floor_hold_aim] $shift_only
     puts "floor short $pin: a port, no delay cell"
     continue
   }
+  # the delay passes' setup guard (flow/settings/floor.tcl), read before each cell
+  set setup_slack [get_property $load slack_max]
+  if {$setup_slack ne "" && $setup_slack < $floor_setup_guard} {
+    puts [format "floor short %s: setup slack %.1f ps, no delay cell" $pin $setup_slack]
+    continue
+  }
   set iterm [sta::sta_to_db_pin $load]
   lassign [$iterm getAvgXY] found x y
   set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]

@@ -922,15 +922,35 @@ def run(arguments):
             placements[inst] = design.position(nearest)
             reasons[inst] = '%s, on clock leaf %s beside %s' % (reason, net, nearest)
 
+        # Behind a new gate comes the buffer that the tree builder put behind
+        # the nearest gate of the start on the same leaf, with the gate's
+        # registers on its output, so that they sit at their peers' depth.
+        gate_buffers = {}
+
+        def peer_buffer(inst):
+            net = clock_nets[inst]
+            peers = [sink for sink, pin in design.leaf_sinks(net)
+                     if sink is not None and design.cell(sink) is not None and design.cell(sink).gate]
+            if not peers:
+                return None
+            peer = min(peers, key=lambda sink: (distance(design.position(sink), placements[inst]), sink))
+            sinks = database.sinks.get(database.insts[peer][1]['GCLK'], [])
+            if len(sinks) != 1 or sinks[0][0] is None or not is_buffer(design.cell(sinks[0][0])):
+                return None
+            return database.insts[sinks[0][0]][0], peer
+
         for inst in gate_names:
             flops = [name for name in flop_names if copy.drivers[copy.insts[name][1]['CLK']][0] == inst]
             desired = centroid([consumers(flop) or siblings_centroid(flop) for flop in flops])
             root, port, _ = copy_clock(inst)
             join_tree(inst, root, desired, 'new clock gate of %d registers' % len(flops))
+            found = peer_buffer(inst)
+            if found is not None:
+                gate_buffers[inst] = found
         for inst in flop_names:
             root, port, gate = copy_clock(inst)
             if root is None:
-                clock_nets[inst] = 'floor_clock_' + gate
+                clock_nets[inst] = 'floor_clock_' + gate + ('_buffered' if gate in gate_buffers else '')
                 placements[inst] = placements[gate]
                 reasons[inst] = 'new register on the new gate %s' % gate
                 continue
@@ -1038,6 +1058,13 @@ def run(arguments):
             name = inst if kind != 'patch' else 'floor_patch_%d' % len(new_cells)
             new_cells.append({'name': name, 'copy_name': inst, 'master': master, 'kind': kind,
                               'x': round(point[0], 3), 'y': round(point[1], 3), 'pins': connections, 'reason': reason})
+
+        for gate, (master, peer) in sorted(gate_buffers.items()):
+            point = placements[gate]
+            new_cells.append({'name': 'floor_clkbuf_' + gate, 'copy_name': gate, 'master': master, 'kind': 'clock buffer',
+                              'x': round(point[0], 3), 'y': round(point[1], 3),
+                              'pins': {'A': 'floor_clock_' + gate, 'Y': 'floor_clock_' + gate + '_buffered'},
+                              'reason': 'clock buffer behind the new gate %s, as behind its peer %s' % (gate, peer)})
 
         # changed endpoints are rewired at the head of their own buffer chain
         rewires = []

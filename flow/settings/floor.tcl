@@ -4,3 +4,7 @@
 set floor_hold_aim 10
 set floor_hold_margin 12
 set floor_delay_cell HB1xp67_ASAP7_75t_L
+# A delay cell costs about 35 ps of setup at SS, so a short pin whose
+# functional setup slack at SS is below this guard gets none and is reported.
+# The slack is read again before each further cell on the same pin.
+set floor_setup_guard 80
