@@ -13,7 +13,10 @@ the same way, which gave Q1 to Q9. Release 1.1, the threshold floor made
 as a functional ECO on release 1.0's routed database, was reviewed from the
 requirements and the plan's section on it, which gave E1 to E4, and the
 implemented change was reviewed again from the requirements and this
-project's plan only, which gave E5 to E13. The last column names the testbench run
+project's plan only, which gave E5 to E13. The changes to the ECO that the
+first build led to (where the new gate joins the ``pclk`` tree, how changed
+nets are routed, hold in shift mode) were reviewed the same way, which gave
+E14 to E20. The last column names the testbench run
 or flow report that covers each case; a case marked open is not fixed in
 this version.
 
@@ -251,4 +254,43 @@ this version.
      - low
      - The new bits fall under the existing qualified crossing of the configuration registers; each routing step checks antennas; the LEF is compared with release 1.0's and the Liberty views are rebuilt.
      - sign-off ``crossings`` and ``antenna`` on the ECO database; ``cmp`` of the two releases' LEF views
-
+   * - E14
+     - The new register-file gate, on a leaf that clocks release 1.0's gates and driving its 16 flops directly, puts them a buffer and a subtree level ahead of their peers, which costs hold on paths from peer registers into them and on the scan link out of them.
+     - medium
+     - Behind the new gate comes the buffer that the tree builder put behind the peer gate beside it (``BUFx24`` behind ``g_mask[5]``), with the flops on its output, so they sit one gate and one buffer below the leaf; insertion of every added sink is listed.
+     - ``make floor-checks`` (``check_clock`` at SS and FF, with the added sinks)
+   * - E15
+     - A changed clock leaf made again loses its whole release 1.0 wire, so every old sink on the touched leaves gets a new arrival.
+     - medium
+     - Not new to this change: every net whose pins changed, clock leaves included, lost its wire in the first build too, since the router routes a net whole. The cost is measured rather than assumed: ``check_clock`` gives insertion and skew of every sink, and the ECO steps and sign-off time hold and setup at every sink. Routing a stub alone while keeping the old wire is not something the incremental router offers.
+     - ``make floor-checks`` (``check_clock``); sign-off ``frozen`` (clock tree) and ``slack``
+   * - E16
+     - A net with a wire need not be connected: a port's net whose pins were taken off and put back, or a held net ripped up across a new cell, could keep a partial wire and pass each step's check for nets without a wire.
+     - medium
+     - Open: the ECO steps count nets without a wire, not partial wires. Sign-off's ``lvs`` (opens) and ``parasitics`` (partially extracted nets) find a partial wire, as they found the 841 unwired nets of the first build.
+     - sign-off ``lvs`` and ``parasitics`` on the ECO database
+   * - E17
+     - With an 80 ps setup guard and up to three delay cells a pin, a pin at 81 ps could take three cells of about 33 ps each and end near -20 ps.
+     - high as written in the plan
+     - Not a fault of the delay passes: the guard is read before each cell on timing that includes the cells already inserted, so a pin takes a further cell only while its SS setup slack is at least 80 ps. The hold rounds' delay cells had no guard and now read the same one (``flow/settings/floor.tcl``).
+     - ECO logs (setup before and after each step); sign-off ``slack`` and ``goals``
+   * - E18
+     - The plan did not say which mode's setup the guard reads, so a delay cell for a pin short only in shift mode could cost functional setup unseen.
+     - medium
+     - The guard reads the functional session's SS setup slack at the pin, where a delay cell on that pin costs setup; the shift session only names the pins. The reset synchronizers' recovery checks are on their reset pins, which a delay cell on a data pin does not touch.
+     - ECO logs; sign-off ``slack`` (setup and recovery) in both modes
+   * - E19
+     - A pin left short after the last delay pass was not reported, and the corners of the shift session were not stated.
+     - low
+     - Each delay pass ends with the pins still below 10 ps in functional and in shift mode, each timed at SS and FF; sign-off's hold goal fails on any of them. The plan says so.
+     - ECO log ``7_7_delay``; sign-off ``goals``
+   * - E20
+     - The new gate's output net had neither the clock type nor a non-default rule.
+     - low
+     - The new gate's output is a clock net with the rule of the leaf that clocks it, as release 1.0's gate outputs are; the buffer's output is a clock net without a rule, as release 1.0's leaves.
+     - ECO log ``7_1_patch``; sign-off ``routing`` and ``frozen``
+   * - E21
+     - Found by sign-off, not by the review: the ``pclk`` leaf that the new gate joins feeds only gates and carries release 1.0's trunk rule (double width and spacing on M6 and M7). Routed again among the ECO's wires it took M6 stubs shorter than their double width, which the kit's deck reads as vertical M6 of an even multiple of the minimum width (M6.W.3, four markers).
+     - high
+     - A trunk net that the ECO routes again takes ``clock_trunk_eco``, the trunk rule with M6 at the minimum width and double spacing; M7 keeps double width and spacing.
+     - sign-off ``drc`` on the ECO database; ECO log ``7_3_route`` (``floor rule`` lines)

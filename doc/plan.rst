@@ -395,7 +395,7 @@ Each step writes a database in ``build/floor/saluda_cfar``:
    * - ``7_4_hold.odb``, ``7_5_hold.odb``
      - two rounds of hold repair to 10 ps at SS and FF with the test inputs free, repaired 2 ps above that aim on extracted parasitics, then a delay cell on each load pin still below 10 ps, functional or in shift mode; the new cells go into filler runs as above, the nets that they split are made again and routed, and the result is extracted and timed
    * - ``7_6_delay.odb``, ``7_7_delay.odb``
-     - two passes of delay cells (``HB1xp67``) in front of each load pin still below 10 ps, functional or in shift mode, up to three a pin, except where SS setup slack is under 80 ps; routed and extracted like a round. A pass or round with no short pin writes its input unchanged
+     - two passes of delay cells (``HB1xp67``) in front of each load pin still below 10 ps, functional or in shift mode, up to three a pin; routed and extracted like a round, and ended with the pins still short in either mode. A pass or round with no short pin writes its input unchanged
    * - ``7_8_open.odb``
      - every net with two or more pins has a wire; a net without one is made again and routed, and the step fails if one is left
    * - ``6_final.odb``, ``6_final.gds``
@@ -412,8 +412,27 @@ start, with name, type, non-default rule and pins, and fails on any net
 left without a wire. A port's net is taken off its pins and put back
 instead, since a port cannot join a new net in a timing session.
 
-Hold in shift mode is judged in a session of its own (``flow/floor_shift.tcl``)
-with the shift constraints, because the functional constraints make the
+A trunk net of release 1.0 (one that feeds only buffers, inverters and
+gates, with double width and spacing on M6 and M7) that the ECO routes again
+takes ``clock_trunk_eco``, a copy of the trunk rule whose M6 keeps the double
+spacing at the minimum width. Routed again among the ECO's new wires with the
+full rule, the ``pclk`` leaf that the new gate joins took M6 stubs shorter
+than their double width, which the kit's deck reads as vertical M6 of an even
+multiple of the minimum width (M6.W.3, four markers in the sign-off run of the
+second build, run record "Release 1.1 ECO: second build"). Only that leaf and
+the new gate's own output are such nets.
+
+A net counts as changed when its list of pins differs from the start's,
+one that only lost a pin included, or when one of its cells moved.
+
+Every delay cell, in the rounds and in the passes, first reads the
+functional SS setup slack at its pin, on timing that includes the cells
+already inserted, and a pin under 80 ps gets none and is reported, since a
+cell costs about 35 ps there. A pin therefore takes a further cell only while
+its slack is at least 80 ps.
+
+Hold in shift mode is judged at SS and FF in a session of its own
+(``flow/floor_shift.tcl``) with the shift constraints, because the functional constraints make the
 reset ports a false path for hold and repair sees only those. Shift mode
 clocks ``rst_n`` like a chain input, and its paths into the core reset's
 stretch counter came to 5.8 ps at FF in the first build of the ECO (same run record).

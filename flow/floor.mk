@@ -76,7 +76,7 @@ $(FLOOR_BUILD)/7_3_route.odb: $(STAMPS)/floor_route.md5
 	START_DB=$(BUILD)/6_final.odb INPUT_DB=$(FLOOR_BUILD)/7_2_place.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) \
 	  REPORT_DIR=$(FLOOR_REPORTS) $(ROUTE_OPENROAD) flow/floor_route.tcl > $(FLOOR_LOGS)/7_3_route.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_3_route.log; exit 1; }
-	@grep -E '^floor (touched|repair_design|room|wires|route)' $(FLOOR_LOGS)/7_3_route.log
+	@grep -E '^floor (touched|repair_design|room|wires|route|rule)' $(FLOOR_LOGS)/7_3_route.log
 
 $(FLOOR_BUILD)/7_4_hold.odb: $(STAMPS)/floor_hold1.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)

@@ -214,3 +214,14 @@ puts "floor delay after: [llength $short] load pins below $floor_hold_aim ps, te
 foreach pin $short {
   puts "floor short $pin"
 }
+
+# and in shift mode, on the same parasitics
+exec env INPUT_DB=$::env(OUTPUT_DB) FLOOR_SHIFT_SPEF=${output}.spef FLOOR_SHIFT_OUT=${output}_shift_after.txt \
+  openroad -exit -no_init -threads $thread_count [file dirname [info script]]/floor_shift.tcl >@ stdout 2>@ stderr
+set channel [open ${output}_shift_after.txt]
+set shift_after [string trim [read $channel]]
+close $channel
+puts "floor delay after: [llength $shift_after] load pins below $floor_hold_aim ps in shift mode"
+foreach pin $shift_after {
+  puts "floor short $pin: in shift mode"
+}

@@ -2,8 +2,8 @@
 """Write the ECO's [frozen] table from the ECO logs.
 
 The frozen check compares the ECO database with release 1.0's final one. It
-reports removed cells under placement and added register clocks under the
-clock tree, so those two groups are its exceptions, each with the reason that
+reports removed cells under placement, and added registers, clock gates and
+clock buffers under the clock tree, so those two groups are its exceptions, each with the reason that
 the ECO log gives. Fill cells are not compared, so the removed fillers stay
 in the log and are only counted here.
 """
@@ -19,7 +19,7 @@ HEADER = """\
 [frozen]
 start = "build/saluda_cfar/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on release 1.0's signed-off routed database; the exceptions are the gates that the patch left without a load and the registers and clock gate that it added to the clock tree"
+reason = "release 1.1 is a functional ECO on release 1.0's signed-off routed database; the exceptions are the gates that the patch left without a load and the registers, clock gate and clock buffer that it added to the clock tree"
 except = [
 """
 
@@ -50,7 +50,7 @@ def main():
                     fillers += 1
                 elif kind == "removed":
                     removed.setdefault(reason, []).append(name(instance))
-                elif master.startswith(("SDF", "DFF", "ICG")):
+                elif master.startswith(("SDF", "DFF", "ICG")) or reason.startswith("clock buffer"):
                     clock_sinks.setdefault(reason.split(",")[0], []).append(name(instance))
 
     if not removed or not clock_sinks:
@@ -68,7 +68,7 @@ def main():
 
     count = sum(len(names) for names in removed.values())
     sinks = sum(len(names) for names in clock_sinks.values())
-    print(f"floor_frozen: {count} removed gates, {sinks} added clock sinks, {fillers} fillers removed")
+    print(f"floor_frozen: {count} removed gates, {sinks} cells added to the clock tree, {fillers} fillers removed")
 
 
 if __name__ == "__main__":
