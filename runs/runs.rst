@@ -178,4 +178,13 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 0
      - 11,996
      - ``013_release_1_1_eco.rst``
-
+   * - release 1.1 ECO, second build: gate at its peers' depth, every net routed in its step, shift-mode hold, trunk rule for rerouted trunks
+     - flow of 5dd08de
+     - ECO final database, GDS, sign-off (SIGNOFF PASS)
+     - +39.5 (FF +269.7)
+     - 0
+     - +12.7 (FF +10.3)
+     -
+     - 0
+     - 11,990
+     - ``014_release_1_1_second_build.rst``

@@ -14,16 +14,16 @@ saluda_cfar,synth_cells,61603
 saluda_cfar,timed_endpoints,35112
 saluda_cfar,wire_length_um,315277
 saluda_cfar_floor,bench_map_cycles,263199
-saluda_cfar_floor,cell_area_um2,8879.63
+saluda_cfar_floor,cell_area_um2,8874.18
 saluda_cfar_floor,core_area_um2,21078
 saluda_cfar_floor,die_area_um2,22055.3
 saluda_cfar_floor,excepted_endpoints,1688
 saluda_cfar_floor,exceptions,11
-saluda_cfar_floor,hold_slack_ns,0.005837
+saluda_cfar_floor,hold_slack_ns,0.010257
 saluda_cfar_floor,max_delays_ns,16
 saluda_cfar_floor,period_ns,1
-saluda_cfar_floor,power_mw,47.5325
-saluda_cfar_floor,setup_slack_ns,0.039108
+saluda_cfar_floor,power_mw,47.5302
+saluda_cfar_floor,setup_slack_ns,0.039514
 saluda_cfar_floor,synth_cells,62207
 saluda_cfar_floor,timed_endpoints,35370
-saluda_cfar_floor,wire_length_um,334722
+saluda_cfar_floor,wire_length_um,333972

@@ -9,7 +9,9 @@ a separate 200 MHz clock holds the rank, weights, scale and masks.
 
 <img src="runs/final.png" width="220" alt="routed layout: two lane bands with their SRAM pairs at the west, the FIFO macro at the east">
 
-The block **passes sign-off**. One `make signoff` on a clean checkout of
+Release 1.0 **passes sign-off**; release 1.1's ECO database passes its
+sign-off run too, with the release run still open (section Release 1.1). For
+release 1.0, one `make signoff` on a clean checkout of
 commit 6d665ba, started on an empty build folder, rebuilt synthesis, scan,
 floorplan, grid, placement, clock tree, routing, the ECO stage, fill and GDS
 in 2 h 21 min, and `signoff run` on that database gave SIGNOFF PASS (28
@@ -111,86 +113,90 @@ signed-off routed database, which stays as it is: the RTL, model, testbench
 and case changes are patches in `eco/` that `make floor-src` applies to a
 copy, and the ECO stage (`doc/plan.rst`, section "Release 1.1: threshold
 floor") brings the copy's changed logic into release 1.0's final database.
-Release 1.1 is not signed off yet.
+
+The ECO database of the second build (flow of commit 5dd08de, run record
+`runs/014_release_1_1_second_build.rst`) is signed off:
+`signoff run signoff/saluda_cfar_floor.toml --record` gave SIGNOFF PASS with
+30 checks passed (`frozen`, `equiv` and `rtl` against the copy, `lvs`,
+`drc`, `routing`, `parasitics`, `slack`, `ir`, `gatesim`, `bench`,
+`coverage`, `mutants`, `rebuilt` and `goals` among them; `antenna`,
+`levels`, `faults` and `record` not applicable), and every project check
+passed on it (`make floor-checks`). The release itself is not closed: see
+the open items below.
 
 | Figure | Release 1.0 | Release 1.1 ECO |
 | --- | --- | --- |
-| cells without fill, flops | 64,037, 8,520 | 64,859, 8,584 (1,360 added, 538 removed) |
-| setup at SS | +40.5 ps | +39.1 ps |
-| hold at SS / FF (final report, `func`) | +12.1 / +6.8 ps | +12.5 / +8.5 ps |
-| hold, sign-off worst over modes and corners | +6.8 ps | +5.8 ps (goal at least 10 ps, missed) |
-| `clk` insertion, skew at SS | 232.6 to 335.6 ps, 103.1 ps | 237.9 to 338.6 ps, 100.7 ps |
-| `pclk` insertion, skew at SS | 153.2 to 201.6 ps, 48.5 ps | 155.8 to 231.0 ps, 75.2 ps |
-| power of standard cells at SS: full, partial, idle | 21.11, 8.39, 2.03 mW | 21.24, 8.45, 2.05 mW (39.8%, 9.6%) |
+| cells without fill, flops | 64,037, 8,520 | 64,771, 8,584 (1,272 added, 538 removed) |
+| setup at SS (sign-off) | +40.5 ps | +39.5 ps (goal at least 35.5 ps) |
+| hold at SS / FF (sign-off, worst of `func` and `shift`) | +11.8 / +6.8 ps | +12.7 / +10.3 ps (goal at least 10 ps) |
+| nets routed again (frozen check) | | 3,155 (at most 3,460) |
+| `clk` insertion, skew at SS | 232.6 to 335.6 ps, 103.1 ps | 244.5 to 346.8 ps, 102.3 ps |
+| `pclk` insertion, skew at SS | 153.2 to 201.6 ps, 48.5 ps | 144.4 to 206.6 ps, 62.3 ps |
+| drop | | 7.9 mV (1.26%) |
+| power of standard cells at SS: full, partial, idle | 21.11, 8.39, 2.03 mW | 21.24, 8.44, 2.05 mW (39.8%, 9.6%) |
 | scan chains | 1,152 to 1,153 (`clk`), 441 (`pclk`) | 1,157 to 1,160, 457 |
 | LEF view | | equal to release 1.0's (`cmp`) |
 
-Release 1.0's figures are those of the clean run, reproduced byte for byte
-in this session's rebuild of commit d76b126. Release 1.1's come from the ECO
-database built in that folder by the flow of commit 7e9b38a, its final
-report and `make floor-checks`, all of which passed
-(`runs/013_release_1_1_eco.rst`).
-
-The ECO configuration's sign-off run on that database
-(`signoff run signoff/saluda_cfar_floor.toml --record`) passed 29 checks,
-among them `frozen`, `equiv` and `rtl` against the copy, `lvs`, `drc`,
-`routing`, `parasitics`, `slack`, `ir`, `gatesim`, `bench`, `coverage`,
-`mutants` and `rebuilt` (the views in `views/1.1`), and failed one goal:
-hold is +5.8 ps at its worst (goal 10 ps), so the verdict is SIGNOFF FAIL,
-with the miss listed in `signoff/pending`. Setup is +39.1 ps (goal 35.5 ps),
-1,360 cells were added (goal at most 1,730) and the frozen figures and drop
-pass. Its figures are in `runs/signoff.csv`.
+Release 1.0's figures are those of its clean run, reproduced byte for byte
+in the rebuild of commit d76b126 that the ECO starts from; a clean checkout
+of commit c3e48de built from an empty folder gave release 1.0's final
+database and DEF byte for byte again. Release 1.1's figures come from the
+second build's run B, its sign-off run and `make floor-checks`
+(`runs/014_release_1_1_second_build.rst`).
 
 Closed for release 1.1: the specification of `FLOOR`; the copy's model,
 cases and testbench with the five directed checks of the change, each seen to
 fail on a planted fault; the copy's function checks in CI (bench, 100%
 coverage, mutants at release 1.0's bars); the patch by functional comparison,
-proved equal to the copy's netlist; placement in filler runs with every
-other cell locked; repair of the touched nets; hold rounds and delay cells
-on the pins that repair left short, among them release 1.0's three scan
-links; routing of every net, with a step that fails on a net without a wire;
-the frozen table written from the ECO log; the project's checks on the ECO
-database (scan shift through all eight chains, four-state, clock insertion
-with every added sink, SLVT and gated-flop shares, power ratios at the three
-loads, floorplan); the views of the ECO database, whose LEF equals release
-1.0's; the plan and the review of the change (E1 to
-E13); Liberty views with each output's earliest arc beside its latest
-(finding V1), rebuilt for release 1.0 and read back against flat timing
-within 0.5 ps, and built for release 1.1 (not yet read back).
+proved equal to the copy's netlist, with a planted wrong gate found by the
+same check; the new `FLOOR` gate on a `pclk` leaf of release 1.0's gates
+with its peers' buffer, so that no added sink is the latest on either clock
+(finding C1); placement in filler runs with every other cell locked; repair
+of the touched nets; every changed net routed in the step that changed it;
+hold at 10 ps at SS and FF in both modes, shift mode judged with its own
+constraints (finding H1: +10.3 ps at FF, release 1.0's three short scan
+links among the pins served); the trunk rule for trunk nets that the ECO
+routes again; the frozen table written from the ECO log; sign-off of the ECO
+database; the project's checks on it (scan shift through all eight chains,
+four-state, clock insertion with every added sink, SLVT and gated-flop
+shares, power ratios at the three loads, floorplan); the views of the ECO
+database, whose LEF equals release 1.0's; the plan and the review of the
+change (E1 to E21); Liberty views with each output's earliest arc beside
+its latest (finding V1), rebuilt for release 1.0 and read back against flat
+timing within 0.5 ps.
 
 Open for release 1.1:
 
-- Hold is +5.8 ps in sign-off (+8.5 ps at FF in the final report) against
-  the ECO's 10 ps goal. The hold rounds and
-  delay passes reached +11.0 ps, but 841 nets that the patch and the slew
-  repair had made in an earlier session were not routed until step
-  `7_8_open`, because the incremental router follows only nets made after it
-  starts and the route steps counted violations, not nets without wires.
-  Once wired, those nets moved FF hold to +8.5 ps. A delay pass after step
-  `7_8` is the next step; the route step should also make the new nets in its
-  own session, so that hold is repaired on wired nets. Listed in
-  `signoff/pending`.
-- On `pclk` the 16 new `FLOOR` flops are now the latest sinks (231.0 ps at
-  SS, skew 75.2 ps against 48.5 ps), because the new gate drives them without
-  a buffer. On `clk` no added sink is the latest (314.7 to 320.3 ps against
-  338.6 ps).
-- `make signoff` of both releases from an empty build folder, `signoff run
-  --release` of the ECO configuration, `make floor-handoff-check` (the
-  Liberty read-back of release 1.1's views) and the tag `v1.1` are not done.
-- The delay steps log each delay cell under the name they asked for, while
-  the tool appends a number (`floor_hold_delay_0` is `floor_hold_delay_08596`
-  in the database); the picture and the frozen figures read the database.
+- `make signoff` of both releases from a clean checkout with an empty build
+  folder has not run on the final flow. A clean checkout of commit c3e48de
+  rebuilt release 1.0's database byte for byte in 2 h 41 min and was
+  stopped there; `make signoff` now runs release 1.0's sign-off beside the
+  ECO stage.
+- `signoff run --release` of the ECO configuration, the Liberty read-back
+  of release 1.1's views (`make floor-handoff-check`, finding V1 for 1.1)
+  and the tag `v1.1` are not done.
+- `clk` insertion is 346.8 ps at SS against the 350 ps limit. Release 1.0's
+  root trunk keeps its wire, but nets that the patch changed in the register
+  file were routed again beside its M5 run and raised its capacitance from
+  10.1 to 14.2 fF, about 9 ps on half the tree. Keeping the ECO's routes off
+  the tracks beside the trunks is the fix not yet made.
+- `pclk` skew is 62.3 ps at SS against release 1.0's 48.5 ps: the 16 new
+  flops hang one buffer level above their peers' registers and are now the
+  earliest sinks (design review E14).
+- The ECO steps fail on a net without a wire but not on a partly wired one;
+  sign-off's `lvs` and `parasitics` are what find that (design review E16).
 - CI passed in 23 min 48 s on a clean checkout of commit 455a657 with
-  nothing else running, against the 20-minute aim. The function checks of
-  both releases finished in about 10 minutes; the time is set by release
-  1.0's own chain of synthesis (4 min), global placement (12.6 min, 11.7 min
-  at 8 threads) and placement (2 min), which runs mostly on one core and
-  cannot change without changing release 1.0's database.
+  nothing else running, against the 20-minute aim, and in 25 min 44 s on
+  commit 5dd08de beside sign-off runs. The function checks of both releases
+  finished in about 10 minutes; the time is set by release 1.0's own chain
+  of synthesis (4 min), global placement (12.6 min, 11.7 min at 8 threads)
+  and placement (2 min), which runs mostly on one core and cannot change
+  without changing release 1.0's database.
 
 | Release | Commit | State |
 | --- | --- | --- |
 | 1.0 | d76b126 (tag `v1.0`) | signed off |
-| 1.1 | not tagged | ECO database built; hold at FF open |
+| 1.1 | not tagged | ECO database signed off (flow of 5dd08de); clean `make signoff` and `--release` open |
 
 ## Use
 
@@ -219,14 +225,19 @@ about 20, of which global placement takes 12; the flow side sets the time.
 `make signoff` rebuilds what is out of date from the RTL to GDS, writes the
 views that sign-off holds against `views/`, and runs the full sign-off and
 the project's own checks (scan shift, four-state, power ratios, clock
-insertion, cells, floorplan); it fails if any of them fails. From an empty
-build folder it took 3 h 10 min on this machine. `make handoff`
+insertion, cells, floorplan); it fails if any of them fails. It then does
+the same for release 1.1's ECO, whose stage starts from release 1.0's final
+database and runs beside release 1.0's sign-off run and checks (two jobs);
+the ECO database's own checks come last. For release 1.0 alone, from an
+empty build folder, it took 3 h 10 min on this machine (release 1.0's
+commit); the run of both releases has not been timed. `make handoff`
 writes into `build/saluda_cfar/handoff/`. Stage targets: `make synth`,
 `floorplan`, `pdn`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`,
 `final`, `views`; for release 1.1 `make floor-src` (the patched copy),
 `floor-synth`, `floor-patch`, `floor-eco-place`, `floor-route`, `floor-hold`,
-`floor-final`, `floor-gds`, `floor-views`, `floor-checks`, `floor-frozen`
-and `floor-picture`, each on release 1.0's final database; and `make reset-window` for the reset timing of the
+`floor-final`, `floor-gds`, `floor-views`, `floor-checks`, `floor-frozen`,
+`floor-picture`, `floor-patch-check` and `floor-handoff-check`, each on
+release 1.0's final database; and `make reset-window` for the reset timing of the
 interface specification; `make cases` regenerates `tests/cases` from the
 reference model, `make model-check` checks the model, and `make -C
 tests/unit` runs the unit benches.
