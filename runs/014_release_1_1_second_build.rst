@@ -129,6 +129,21 @@ nets routed again (at most 3,460). Drop is 7.9 mV (1.26%). The figures are
 in ``runs/signoff.csv``. The views of this database are in ``views/1.1``; the
 LEF equals release 1.0's (``cmp``) and ``rebuilt`` passed.
 
+``signoff run signoff/saluda_cfar_floor.toml --release`` on the same
+database then compared the figures with those rows::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS saluda_cfar_floor: 31 passed; not applicable: antenna, levels, faults
+
+``make floor-handoff-check`` read the views back. The LEF, both Liberty
+views (by OpenSTA and by OpenROAD with the LEF), the netlist with each
+corner's SPEF under the ``func`` and ``shift`` constraints, and the GDS all
+passed. Liberty timing of every port against flat timing of the netlist
+differs by at most 0.3 ps on hold and 1.3 ps on setup at SS and at FF (38
+rows a corner, 2 ps allowed), so the earliest arcs of finding V1 hold for
+release 1.1 too. The hand-off power runs gave the same ratios (39.8%,
+9.6%).
+
 Before and after
 ----------------
 

@@ -121,8 +121,10 @@ The ECO database of the second build (flow of commit 5dd08de, run record
 `drc`, `routing`, `parasitics`, `slack`, `ir`, `gatesim`, `bench`,
 `coverage`, `mutants`, `rebuilt` and `goals` among them; `antenna`,
 `levels`, `faults` and `record` not applicable), and every project check
-passed on it (`make floor-checks`). The release itself is not closed: see
-the open items below.
+passed on it (`make floor-checks`). `signoff run
+signoff/saluda_cfar_floor.toml --release` on the same database then gave
+SIGNOFF PASS with 31 checks passed, `record` among them, and nothing
+pending. The release itself is not closed: see the open items below.
 
 | Figure | Release 1.0 | Release 1.1 ECO |
 | --- | --- | --- |
@@ -162,8 +164,11 @@ four-state, clock insertion with every added sink, SLVT and gated-flop
 shares, power ratios at the three loads, floorplan); the views of the ECO
 database, whose LEF equals release 1.0's; the plan and the review of the
 change (E1 to E21); Liberty views with each output's earliest arc beside
-its latest (finding V1), rebuilt for release 1.0 and read back against flat
-timing within 0.5 ps.
+its latest (finding V1), rebuilt for both releases and read back against
+flat timing: within 0.5 ps for release 1.0, and for release 1.1 within
+0.3 ps on hold and 1.3 ps on setup at SS and FF (`make floor-handoff-check`,
+which also read back the LEF, the netlist with its SPEF under both modes'
+constraints, and the GDS).
 
 Open for release 1.1:
 
@@ -172,9 +177,7 @@ Open for release 1.1:
   rebuilt release 1.0's database byte for byte in 2 h 41 min and was
   stopped there; `make signoff` now runs release 1.0's sign-off beside the
   ECO stage.
-- `signoff run --release` of the ECO configuration, the Liberty read-back
-  of release 1.1's views (`make floor-handoff-check`, finding V1 for 1.1)
-  and the tag `v1.1` are not done.
+- The tag `v1.1` waits for that run.
 - `clk` insertion is 346.8 ps at SS against the 350 ps limit. Release 1.0's
   root trunk keeps its wire, but nets that the patch changed in the register
   file were routed again beside its M5 run and raised its capacitance from
@@ -196,7 +199,7 @@ Open for release 1.1:
 | Release | Commit | State |
 | --- | --- | --- |
 | 1.0 | d76b126 (tag `v1.0`) | signed off |
-| 1.1 | not tagged | ECO database signed off (flow of 5dd08de); clean `make signoff` and `--release` open |
+| 1.1 | not tagged | ECO database signed off, `--record` and `--release` (flow of 5dd08de); clean `make signoff` open |
 
 ## Use
 
