@@ -188,9 +188,10 @@ Open for release 1.1:
   earliest sinks (design review E14).
 - The ECO steps fail on a net without a wire but not on a partly wired one;
   sign-off's `lvs` and `parasitics` are what find that (design review E16).
-- CI passed in 23 min 48 s on a clean checkout of commit 455a657 with
-  nothing else running, against the 20-minute aim, and in 25 min 44 s on
-  commit 5dd08de beside sign-off runs. The function checks of both releases
+- CI passed in 21 min 7 s on a clean checkout of commit 798b00f with
+  nothing else running (23 min 48 s on commit 455a657), against the
+  20-minute aim, and in 25 min 44 s and 28 min 14 s on commits 5dd08de and
+  9cec9d9 beside sign-off runs. The function checks of both releases
   finished in about 10 minutes; the time is set by release 1.0's own chain
   of synthesis (4 min), global placement (12.6 min, 11.7 min at 8 threads)
   and placement (2 min), which runs mostly on one core and cannot change
