@@ -188,3 +188,13 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 0
      - 11,990
      - ``014_release_1_1_second_build.rst``
+   * - clean ``make signoff RELEASE=1`` of both releases from an empty build folder
+     - 3e7b079
+     - both final databases, GDS, views, sign-off of both (SIGNOFF PASS), project checks
+     - +40.5 / +39.5 (release 1.0 / 1.1)
+     - 0
+     - +6.8 / +10.3 (FF)
+     - 0
+     - 0
+     - 11,907 / 11,990
+     - ``015_clean_signoff_both_releases.rst``

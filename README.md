@@ -9,25 +9,31 @@ a separate 200 MHz clock holds the rank, weights, scale and masks.
 
 <img src="runs/final.png" width="220" alt="routed layout: two lane bands with their SRAM pairs at the west, the FIFO macro at the east">
 
-Release 1.0 **passes sign-off**; release 1.1's ECO database passes its
-sign-off run too, with the release run still open (section Release 1.1). For
-release 1.0, one `make signoff` on a clean checkout of
-commit 6d665ba, started on an empty build folder, rebuilt synthesis, scan,
-floorplan, grid, placement, clock tree, routing, the ECO stage, fill and GDS
-in 2 h 21 min, and `signoff run` on that database gave SIGNOFF PASS (28
-checks passed, nothing pending). Every project check passed on the same
-database, and the command exited 0 after 3 h 10 min. The RTL is frozen at
-commit cbd8035.
+Release 1.0 and release 1.1 **pass sign-off**. One `make signoff RELEASE=1`
+on a clean checkout of commit 3e7b079, started on an empty build folder,
+rebuilt release 1.0 from the RTL to GDS and signed it off (SIGNOFF PASS, 30
+checks), applied release 1.1's ECO to that database and signed it off
+(SIGNOFF PASS, 31 checks), and passed every project check of both releases,
+in 1 h 54 min (run record "Clean sign-off run of both releases"). Every figure of
+both releases equalled `runs/signoff.csv`, and every rebuilt view equalled
+the committed one. For release 1.0, an earlier `make signoff` on a clean
+checkout of commit 6d665ba, started on an empty build folder, rebuilt
+synthesis, scan, floorplan, grid, placement, clock tree, routing, the ECO
+stage, fill and GDS in 2 h 21 min, and `signoff run` on that database gave
+SIGNOFF PASS (28 checks passed, nothing pending). Every project check passed
+on the same database, and the command exited 0 after 3 h 10 min. The RTL is
+frozen at commit cbd8035.
 
 ## Targets and results
 
-Figures come from that clean run (`runs/009_clean_signoff.rst`), and the
-power and view figures from the hand-off build of its database
-(`runs/010_handoff_views.rst`).
+Figures come from the clean run of commit 6d665ba (run record "Clean
+sign-off run"), and the power and view figures from the hand-off build of
+its database (run record "Hand-off views"). The clean run of both releases
+at commit 3e7b079 gave the same figures.
 
 | Target (the specification's) | Result | From |
 | --- | --- | --- |
-| two to four lanes after trial synthesis | two lanes, five SRAM macros; a 50 ms frame carries about 340 beam maps | synthesis, `doc/plan.rst` |
+| two to four lanes after trial synthesis | two lanes, five SRAM macros; a 50 ms frame carries about 340 beam maps | synthesis, design plan |
 | map time at most 263,300 cycles | 263,199 cycles | testbench `workload` |
 | 1.0 GHz, setup uncertainty 30 ps, 5% derates, SS and FF | +40.5 ps worst setup slack at SS, every mode and corner met | sign-off `slack` |
 | hold met at SS and at FF, 8 ps uncertainty | +6.8 ps worst (FF), after two ECO rounds | sign-off `slack` |
@@ -49,7 +55,7 @@ power and view figures from the hand-off build of its database
 The synthesized block has 61,603 cells (56,409 without buffers and ties)
 against the specification's estimate of about 48,000. Three lanes came to
 84,458 cells at the first synthesis and two to 57,953, so the block has two
-lanes (`doc/plan.rst`).
+lanes (design plan).
 
 ## Release 1.0
 
@@ -67,7 +73,7 @@ and `make handoff` and `make handoff-check` passed.
 In this session release 1.0 was rebuilt from an empty build folder at commit
 d76b126, byte for byte as in the clean run, and `make signoff` gave SIGNOFF
 PASS (29 checks) with every project check passing. The committed views were
-then rebuilt with the earliest clock-to-output arcs (finding V1, `runs/012_views_earliest_arcs.rst`);
+then rebuilt with the earliest clock-to-output arcs (finding V1, run record "Hand-off views with earliest arcs");
 the LEF is unchanged, and `signoff run --only lock,rebuilt` passed on them.
 The database of release 1.0 is unchanged.
 
@@ -84,17 +90,17 @@ Open:
 
 - Hold at FF is +6.8 ps against the ECO stage's 10 ps aim. Repair left three
   scan links at 6.8, 7.4 and 8.6 ps untouched in both rounds, although a
-  delay cell there would cost no setup (`runs/009_clean_signoff.rst`).
+  delay cell there would cost no setup (run record "Clean sign-off run").
 - The hand-off Liberty views are taken with an ideal edge at every input
   pin. With a BUFx4 driving each input, flat timing reads clock-to-output up
   to 6.9 ps later and input hold up to 3.2 ps worse than the views at SS
-  (`doc/integration.rst`). Their earliest and latest arcs otherwise come
-  within 0.5 ps of flat timing (`runs/012_views_earliest_arcs.rst`).
+  (integration notes, section Known limits). Their earliest and latest arcs otherwise come
+  within 0.5 ps of flat timing (run record "Hand-off views with earliest arcs").
 - The SRAM macros have typical-only views, so their timing rests on a 10%
   derate and their power is an estimate.
 - The DRC deck ran on a sample of 46 of 228 windows, as sign-off draws them.
 - Four mutants of the draw survive, two over all modules and two in control
-  logic; `doc/verification.rst` gives why no test at the ports reaches each.
+  logic; the verification document gives why no test at the ports reaches each.
 - The release run used a copy of the clean run's build folder, not an empty
   one, so its flow stages ran only where their inputs had changed.
 - CI took 23 min 54 s on a clean local checkout while a sign-off run shared
@@ -108,14 +114,14 @@ Release 1.1 adds the `FLOOR` register (0x044), a lower bound on the CFAR
 threshold: a cell is a detection when P > T and P > `FLOOR`, and the record
 carries max(T, `FLOOR`). With `FLOOR` at 0 every record and register read
 equals release 1.0's for access sequences that do not address 0x044
-(`doc/interface.rst`). It is made as a functional ECO on release 1.0's
+(interface specification). It is made as a functional ECO on release 1.0's
 signed-off routed database, which stays as it is: the RTL, model, testbench
 and case changes are patches in `eco/` that `make floor-src` applies to a
-copy, and the ECO stage (`doc/plan.rst`, section "Release 1.1: threshold
+copy, and the ECO stage (design plan, section "Release 1.1: threshold
 floor") brings the copy's changed logic into release 1.0's final database.
 
 The ECO database of the second build (flow of commit 5dd08de, run record
-`runs/014_release_1_1_second_build.rst`) is signed off:
+"Release 1.1 ECO: second build") is signed off:
 `signoff run signoff/saluda_cfar_floor.toml --record` gave SIGNOFF PASS with
 30 checks passed (`frozen`, `equiv` and `rtl` against the copy, `lvs`,
 `drc`, `routing`, `parasitics`, `slack`, `ir`, `gatesim`, `bench`,
@@ -124,7 +130,7 @@ The ECO database of the second build (flow of commit 5dd08de, run record
 passed on it (`make floor-checks`). `signoff run
 signoff/saluda_cfar_floor.toml --release` on the same database then gave
 SIGNOFF PASS with 31 checks passed, `record` among them, and nothing
-pending. The release itself is not closed: see the open items below.
+pending.
 
 | Figure | Release 1.0 | Release 1.1 ECO |
 | --- | --- | --- |
@@ -144,7 +150,7 @@ in the rebuild of commit d76b126 that the ECO starts from; a clean checkout
 of commit c3e48de built from an empty folder gave release 1.0's final
 database and DEF byte for byte again. Release 1.1's figures come from the
 second build's run B, its sign-off run and `make floor-checks`
-(`runs/014_release_1_1_second_build.rst`).
+(run record "Release 1.1 ECO: second build").
 
 Closed for release 1.1: the specification of `FLOOR`; the copy's model,
 cases and testbench with the five directed checks of the change, each seen to
@@ -170,14 +176,14 @@ flat timing: within 0.5 ps for release 1.0, and for release 1.1 within
 which also read back the LEF, the netlist with its SPEF under both modes'
 constraints, and the GDS).
 
+Closed by the clean run: `make signoff RELEASE=1` of both releases from a
+clean checkout with an empty build folder (commit 3e7b079), whose views of
+both releases equalled the committed ones byte for byte, and which passed
+every check (run record "Clean sign-off run of both releases").
+The release is tagged `v1.1`.
+
 Open for release 1.1:
 
-- `make signoff` of both releases from a clean checkout with an empty build
-  folder has not run on the final flow. A clean checkout of commit c3e48de
-  rebuilt release 1.0's database byte for byte in 2 h 41 min and was
-  stopped there; `make signoff` now runs release 1.0's sign-off beside the
-  ECO stage.
-- The tag `v1.1` waits for that run.
 - `clk` insertion is 346.8 ps at SS against the 350 ps limit. Release 1.0's
   root trunk keeps its wire, but nets that the patch changed in the register
   file were routed again beside its M5 run and raised its capacitance from
@@ -200,7 +206,7 @@ Open for release 1.1:
 | Release | Commit | State |
 | --- | --- | --- |
 | 1.0 | d76b126 (tag `v1.0`) | signed off |
-| 1.1 | not tagged | ECO database signed off, `--record` and `--release` (flow of 5dd08de); clean `make signoff` open |
+| 1.1 | tag `v1.1` (flow and databases of 3e7b079) | signed off: clean `make signoff RELEASE=1`, SIGNOFF PASS for both releases, every project check passed |
 
 ## Use
 
@@ -232,9 +238,9 @@ the project's own checks (scan shift, four-state, power ratios, clock
 insertion, cells, floorplan); it fails if any of them fails. It then does
 the same for release 1.1's ECO, whose stage starts from release 1.0's final
 database and runs beside release 1.0's sign-off run and checks (two jobs);
-the ECO database's own checks come last. For release 1.0 alone, from an
-empty build folder, it took 3 h 10 min on this machine (release 1.0's
-commit); the run of both releases has not been timed. `make handoff`
+the ECO database's own checks come last. From an empty build folder, the run
+of both releases took 1 h 54 min (commit 3e7b079); release 1.0 alone took
+3 h 10 min at its own commit on an earlier, slower machine. `make handoff`
 writes into `build/saluda_cfar/handoff/`. Stage targets: `make synth`,
 `floorplan`, `pdn`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`,
 `final`, `views`; for release 1.1 `make floor-src` (the patched copy),
@@ -257,6 +263,6 @@ tests/unit` runs the unit benches.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the view and read-back scripts and their make rules |
 | `views/` | the LEF and Liberty views of the final database, written by `make views` |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases, the specification's limits and release 1.1's frozen table |
 | `doc/` | plan, interface specification, design review, verification and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
