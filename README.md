@@ -180,7 +180,10 @@ Closed by the clean run: `make signoff RELEASE=1` of both releases from a
 clean checkout with an empty build folder (commit 3e7b079), whose views of
 both releases equalled the committed ones byte for byte, and which passed
 every check (run record "Clean sign-off run of both releases").
-The release is tagged `v1.1`.
+The release is tagged `v1.1`. CI passed in 13 min 9 s on a clean checkout
+of commit 0e6b4dc with nothing else running, within the 20-minute aim, on a
+machine that ran every flow stage more than twice as fast as the earlier
+one (21 min 7 s there at commit 798b00f).
 
 Open for release 1.1:
 
@@ -194,14 +197,6 @@ Open for release 1.1:
   earliest sinks (design review E14).
 - The ECO steps fail on a net without a wire but not on a partly wired one;
   sign-off's `lvs` and `parasitics` are what find that (design review E16).
-- CI passed in 21 min 7 s on a clean checkout of commit 798b00f with
-  nothing else running (23 min 48 s on commit 455a657), against the
-  20-minute aim, and in 25 min 44 s and 28 min 14 s on commits 5dd08de and
-  9cec9d9 beside sign-off runs. The function checks of both releases
-  finished in about 10 minutes; the time is set by release 1.0's own chain
-  of synthesis (4 min), global placement (12.6 min, 11.7 min at 8 threads)
-  and placement (2 min), which runs mostly on one core and cannot change
-  without changing release 1.0's database.
 
 | Release | Commit | State |
 | --- | --- | --- |
@@ -223,9 +218,9 @@ It runs `signoff run signoff/saluda_cfar.toml --only lock,design,bench,coverage,
 the same checks of release 1.1's copy (`signoff/saluda_cfar_floor.toml`),
 and the flow through placement side by side. `signoff run --early` reads the globally
 placed database while repair and detailed placement go on, and the
-floorplan and cell checks read the placed one. Measured part by part on a
-shared machine, the function checks take about 8 minutes and the flow side
-about 20, of which global placement takes 12; the flow side sets the time.
+floorplan and cell checks read the placed one. The flow side sets the time:
+on a clean checkout of commit 0e6b4dc the whole of it took 13 min 9 s, of
+which global placement takes about 5 minutes.
 
     make signoff            # every stage to GDS, the views, signoff run --record, own checks
     make signoff RELEASE=1  # the same with the release bars
