@@ -294,3 +294,8 @@ this version.
      - high
      - A trunk net that the ECO routes again takes ``clock_trunk_eco``, the trunk rule with M6 at the minimum width and double spacing; M7 keeps double width and spacing.
      - sign-off ``drc`` on the ECO database; ECO log ``7_3_route`` (``floor rule`` lines)
+   * - E22
+     - Found by ``make check_clock`` on the ECO database, not by the review: nets that the patch changed were routed again on the M5 tracks beside release 1.0's root trunk, which the trunk rule does not space on M4 and M5. The trunk gained 4.1 fF and the latest ``clk`` sink came to 346.8 ps at SS, 3.2 ps under the limit.
+     - medium
+     - Open in release 1.1, whose database keeps 346.8 ps. The trunk guard (obstructions beside the trunks' M4 and M5 segments during the ECO routes, ``FLOOR_TRUNK_GUARD=1``) gave 339.9 ps with sign-off passing but for the views, which differ from release 1.1's; it is off in the release flow.
+     - ``make floor-checks`` (``check_clock``) on both builds; run record "Trunk guard for the ECO routes (experiment)"

@@ -422,6 +422,16 @@ multiple of the minimum width (M6.W.3, four markers in the sign-off run of the
 second build, run record "Release 1.1 ECO: second build"). Only that leaf and
 the new gate's own output are such nets.
 
+The trunk rule adds no spacing on M4 and M5, where the root trunk of ``clk``
+runs, and two nets that the patch changed were routed again on the tracks
+right beside its M5 run. Its capacitance rose from 10.1 to 14.2 fF, and the
+latest ``clk`` sink from 335.6 to 346.8 ps at SS. With ``FLOOR_TRUNK_GUARD=1``
+the ECO routes see an obstruction on each track beside every M4 and M5
+segment of release 1.0's trunks, cut back where release 1.0 already has a
+shape there (``flow/floor_guard.py``), and the obstructions are removed
+before fill. That build reached 339.9 ps (run record "Trunk guard for the ECO
+routes (experiment)"). Release 1.1 is signed off without the guard.
+
 A net counts as changed when its list of pins differs from the start's,
 one that only lost a pin included, or when one of its cells moved.
 

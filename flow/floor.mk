@@ -54,7 +54,23 @@ floor-hold: $(FLOOR_BUILD)/7_7_delay.odb
 floor-final: $(FLOOR_BUILD)/6_final.odb
 floor-gds: $(FLOOR_BUILD)/6_final.gds
 
-$(eval $(call stamp,floor_route,$(SETTINGS_FLOOR) flow/floor_route.tcl $(BUILD)/6_final.odb $(FLOOR_BUILD)/7_2_place.odb))
+# Trunk guard, off in the release flow: FLOOR_TRUNK_GUARD=1 keeps the ECO's
+# routes off the M4 and M5 tracks beside release 1.0's trunks.
+FLOOR_TRUNK_GUARD ?= 0
+FLOOR_GUARD_FILE := $(FLOOR_BUILD)/trunk_guard.txt
+FLOOR_GUARD_USED := $(if $(filter 1,$(FLOOR_TRUNK_GUARD)),$(FLOOR_GUARD_FILE))
+
+$(eval $(call stamp,floor_guard,flow/floor_guard.py $(BUILD)/6_final.def))
+$(STAMPS)/floor_guard.md5: $(BUILD)/6_final.def
+
+$(FLOOR_GUARD_FILE): $(STAMPS)/floor_guard.md5
+	@mkdir -p $(FLOOR_LOGS)
+	$(PYTHON) flow/floor_guard.py --def $(BUILD)/6_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --out $@ > $(FLOOR_LOGS)/7_3_guard.log 2>&1 || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_3_guard.log; exit 1; }
+	@cat $(FLOOR_LOGS)/7_3_guard.log
+
+$(eval $(call stamp,floor_route,$(SETTINGS_FLOOR) flow/floor_route.tcl $(BUILD)/6_final.odb $(FLOOR_BUILD)/7_2_place.odb $(FLOOR_GUARD_USED)))
 $(eval $(call stamp,floor_hold1,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_SHIFT) $(FLOOR_BUILD)/7_3_route.odb))
 $(eval $(call stamp,floor_hold2,$(SETTINGS_FLOOR) flow/floor_hold.tcl $(FLOOR_SHIFT) $(FLOOR_BUILD)/7_4_hold.odb))
 $(eval $(call stamp,floor_delay,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_SHIFT) $(FLOOR_BUILD)/7_5_hold.odb))
@@ -62,7 +78,7 @@ $(eval $(call stamp,floor_delay2,$(SETTINGS_FLOOR) flow/floor_delay.tcl $(FLOOR_
 $(eval $(call stamp,floor_open,$(SETTINGS_ECO) flow/floor_nets.tcl flow/floor_open.tcl $(FLOOR_BUILD)/7_7_delay.odb))
 $(eval $(call stamp,floor_finish,$(SETTINGS_FINISH) flow/finish.tcl $(FLOOR_BUILD)/7_8_open.odb))
 $(eval $(call stamp,floor_gds,flow/gds.py $(FLOOR_BUILD)/6_final.def))
-$(STAMPS)/floor_route.md5: $(FLOOR_BUILD)/7_2_place.odb
+$(STAMPS)/floor_route.md5: $(FLOOR_BUILD)/7_2_place.odb $(FLOOR_GUARD_USED)
 $(STAMPS)/floor_hold1.md5: $(FLOOR_BUILD)/7_3_route.odb
 $(STAMPS)/floor_hold2.md5: $(FLOOR_BUILD)/7_4_hold.odb
 $(STAMPS)/floor_delay.md5: $(FLOOR_BUILD)/7_5_hold.odb
@@ -74,9 +90,10 @@ $(STAMPS)/floor_gds.md5: $(FLOOR_BUILD)/6_final.odb
 $(FLOOR_BUILD)/7_3_route.odb: $(STAMPS)/floor_route.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	START_DB=$(BUILD)/6_final.odb INPUT_DB=$(FLOOR_BUILD)/7_2_place.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) \
+	  $(if $(FLOOR_GUARD_USED),FLOOR_GUARD=$(FLOOR_GUARD_USED)) \
 	  REPORT_DIR=$(FLOOR_REPORTS) $(ROUTE_OPENROAD) flow/floor_route.tcl > $(FLOOR_LOGS)/7_3_route.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_3_route.log; exit 1; }
-	@grep -E '^floor (touched|repair_design|room|wires|route|rule)' $(FLOOR_LOGS)/7_3_route.log
+	@grep -E '^floor (touched|repair_design|room|wires|route|rule|guard)' $(FLOOR_LOGS)/7_3_route.log
 
 $(FLOOR_BUILD)/7_4_hold.odb: $(STAMPS)/floor_hold1.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
@@ -116,7 +133,7 @@ $(FLOOR_BUILD)/7_8_open.odb: $(STAMPS)/floor_open.md5
 	INPUT_DB=$(FLOOR_BUILD)/7_7_delay.odb OUTPUT_DB=$@ REPORT_DIR=$(FLOOR_REPORTS) \
 	  $(ROUTE_OPENROAD) flow/floor_open.tcl > $(FLOOR_LOGS)/7_8_open.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_8_open.log; exit 1; }
-	@grep -E '^floor (open|route)' $(FLOOR_LOGS)/7_8_open.log | grep -v 'made again'
+	@grep -E '^floor (open|route|guard)' $(FLOOR_LOGS)/7_8_open.log | grep -v 'made again'
 
 $(FLOOR_BUILD)/6_final.odb: $(STAMPS)/floor_finish.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)

@@ -111,3 +111,50 @@ proc floor_detailed_route {block report_dir output} {
     error "floor: [llength $still_open] nets are left without a wire"
   }
 }
+
+# Optional obstructions beside release 1.0's trunks on M4 and M5, where the
+# trunk rule adds no spacing (flow/floor_guard.py). They stay through every
+# ECO route and are removed before fill, so no later view sees them.
+set floor_guard_layers {M4 M5}
+
+proc floor_guard_trunks {block path} {
+  global floor_guard_layers
+  if {[llength [$block getObstructions]] > 0} {
+    error "floor guard: the database already has obstructions"
+  }
+  set tech [[ord::get_db] getTech]
+  set count 0
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign $line net layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || $layer_name ni $floor_guard_layers} {
+      error "floor guard: layer $layer_name in $path"
+    }
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr count
+  }
+  close $channel
+  puts "floor guard: $count obstructions beside release 1.0's trunks"
+}
+
+proc floor_guard_count {block} {
+  return [llength [$block getObstructions]]
+}
+
+proc floor_guard_release {block} {
+  global floor_guard_layers
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $floor_guard_layers} {
+      error "floor guard: an obstruction that the guard did not make"
+    }
+    odb::dbObstruction_destroy $obstruction
+    incr count
+  }
+  puts "floor guard: $count obstructions removed"
+}

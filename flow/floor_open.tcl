@@ -14,23 +14,29 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 # the step fails if one is still open (flow/floor_nets.tcl).
 set open [floor_open_nets $block]
 puts "floor open before: [llength $open] nets without a wire"
-if {[llength $open] == 0} {
+set guarded [floor_guard_count $block]
+if {[llength $open] == 0 && $guarded == 0} {
   file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
   file mtime $::env(OUTPUT_DB) [clock seconds]
   puts "floor open pass: every net has a wire, input written unchanged"
   exit
 }
 
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {[llength $open] > 0} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  foreach net $open {
+    set name [$net getName]
+    set net [floor_remake_net $block $net]
+    puts "floor open $name ([$net getSigType]): made again for routing"
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/[file tail $output]_congestion.rpt
+  floor_detailed_route $block $report_dir $output
 }
-global_route -start_incremental
-foreach net $open {
-  set name [$net getName]
-  set net [floor_remake_net $block $net]
-  puts "floor open $name ([$net getSigType]): made again for routing"
+if {$guarded > 0} {
+  floor_guard_release $block
 }
-global_route -end_incremental -congestion_report_file $report_dir/[file tail $output]_congestion.rpt
-floor_detailed_route $block $report_dir $output
 
 write_db $::env(OUTPUT_DB)

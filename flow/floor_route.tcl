@@ -132,6 +132,10 @@ foreach inst $moved {
 }
 set stale [lsort -unique $stale]
 
+if {[info exists ::env(FLOOR_GUARD)]} {
+  floor_guard_trunks $block $::env(FLOOR_GUARD)
+}
+
 # Stale nets are made again once the incremental router has started, so that
 # it routes them (flow/floor_nets.tcl).
 foreach {layer adjustment} $layer_adjustments {

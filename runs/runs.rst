@@ -198,3 +198,13 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 0
      - 11,907 / 11,990
      - ``015_clean_signoff_both_releases.rst``
+   * - trunk guard on the ECO routes (experiment, off in the release flow)
+     - flow of the commit that adds ``floor_guard.py``, ``FLOOR_TRUNK_GUARD=1``
+     - ECO final database, GDS, sign-off (30 passed, ``rebuilt`` failed: its views are not release 1.1's)
+     - +40.1 (FF +270.4)
+     - 0
+     - +15.2 (FF +10.1)
+     -
+     - 0
+     - 11,991
+     - ``016_trunk_guard.rst``

@@ -190,8 +190,12 @@ Open for release 1.1:
 - `clk` insertion is 346.8 ps at SS against the 350 ps limit. Release 1.0's
   root trunk keeps its wire, but nets that the patch changed in the register
   file were routed again beside its M5 run and raised its capacitance from
-  10.1 to 14.2 fF, about 9 ps on half the tree. Keeping the ECO's routes off
-  the tracks beside the trunks is the fix not yet made.
+  10.1 to 14.2 fF, about 9 ps on half the tree. The trunk guard
+  (`FLOOR_TRUNK_GUARD=1`, obstructions on the M4 and M5 tracks beside release
+  1.0's trunks during the ECO routes) brought the latest sink to 339.9 ps
+  with every other check unchanged or better (run record "Trunk guard for
+  the ECO routes (experiment)"); it is off in the release flow and belongs to
+  a later release.
 - `pclk` skew is 62.3 ps at SS against release 1.0's 48.5 ps: the 16 new
   flops hang one buffer level above their peers' registers and are now the
   earliest sinks (design review E14).
@@ -242,7 +246,8 @@ writes into `build/saluda_cfar/handoff/`. Stage targets: `make synth`,
 `floor-synth`, `floor-patch`, `floor-eco-place`, `floor-route`, `floor-hold`,
 `floor-final`, `floor-gds`, `floor-views`, `floor-checks`, `floor-frozen`,
 `floor-picture`, `floor-patch-check` and `floor-handoff-check`, each on
-release 1.0's final database; and `make reset-window` for the reset timing of the
+release 1.0's final database (`FLOOR_TRUNK_GUARD=1` adds the trunk guard to
+the ECO routes, off in the release flow); and `make reset-window` for the reset timing of the
 interface specification; `make cases` regenerates `tests/cases` from the
 reference model, `make model-check` checks the model, and `make -C
 tests/unit` runs the unit benches.
