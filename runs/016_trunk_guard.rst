@@ -83,7 +83,10 @@ passed 30 checks, ``frozen``, ``drc``, ``lvs``, ``slack``, ``goals`` and
 ``record`` among them, and failed ``rebuilt`` only, since its Liberty views
 differ from release 1.1's committed ones (632 entries at SS, 611 at FF).
 ``make floor-checks`` passed (scan shift, four-state, power ratios, clock
-insertion, cells, floorplan). ``make floor-handoff-check`` was not run on it.
+insertion, cells, floorplan). ``make floor-handoff-check`` then passed on it
+in 9 min 46 s: its LEF equals release 1.0's, Liberty hold on every output is
+within 0.3 ps of flat timing at SS and FF and setup within 1.3 ps, and the
+power ratios are 39.7% and 9.6%.
 
 Release 1.1 is signed off and tagged without the guard, and its database
 is not changed. Turning the guard on belongs to a later release, with its own

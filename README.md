@@ -192,8 +192,9 @@ Open for release 1.1:
   file were routed again beside its M5 run and raised its capacitance from
   10.1 to 14.2 fF, about 9 ps on half the tree. The trunk guard
   (`FLOOR_TRUNK_GUARD=1`, obstructions on the M4 and M5 tracks beside release
-  1.0's trunks during the ECO routes) brought the latest sink to 339.9 ps
-  with every other check unchanged or better (run record "Trunk guard for
+  1.0's trunks during the ECO routes) brought the latest sink to 339.9 ps,
+  with sign-off passing but for the views, which are not release 1.1's, and
+  the project checks and hand-off read-back passing (run record "Trunk guard for
   the ECO routes (experiment)"); it is off in the release flow and belongs to
   a later release.
 - `pclk` skew is 62.3 ps at SS against release 1.0's 48.5 ps: the 16 new
