@@ -19,17 +19,19 @@ all: final views
 # project's own checks on the final database. RELEASE=1 applies the release
 # bars, which compare the figures with runs/signoff.csv instead of writing it.
 # Release 1.1 follows on release 1.0's final database: the ECO, its sign-off
-# configuration and the same project checks on the ECO database.
+# configuration and the same project checks on the ECO database. Release 1.2
+# is built from the copy's netlist, signed off and checked against its own targets.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 #
 # Release 1.0's sign-off run and checks go beside the ECO stage, which starts
-# from release 1.0's final database, so the two share the machine in two jobs.
+# from release 1.0's final database, and release 1.2's flow runs beside both
+# in a build folder of its own, so the three share the machine in three jobs.
 # The ECO database's checks come last: they share stamps with release 1.0's.
-# Each part runs whatever the other gives, and the target fails if any fails.
+# Each part runs whatever the others give, and the target fails if any fails.
 .PHONY: signoff-1.0 signoff-1.1-run
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-1.0 signoff-1.1-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1-run signoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory -k floor-checks || status=1; \
 	exit $$status
 
@@ -45,8 +47,9 @@ signoff-1.0: final views
 signoff-1.1-run: views floor-src floor-final floor-gds floor-views
 	signoff run signoff/$(TOP)_floor.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_floor
 
-# continuous integration: function checks of both releases, the flow through
-# placement, the early constraint check and the floorplan and cell checks
+# continuous integration: function checks of releases 1.0 and 1.1, and release
+# 1.2's flow through placement with the early constraint check and the floorplan
+# and cell checks
 ci: ci-function ci-floor ci-flow
 
 ci-function:
@@ -55,15 +58,18 @@ ci-function:
 ci-floor: floor-src
 	signoff run signoff/$(TOP)_floor.toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff_ci_floor
 
-# the floorplan check waits for detailed placement, because globally placed
-# cells still lie inside the macro keep-outs
-ci-flow: place ci-early
-	$(MAKE) check_floorplan check_cells
+# The floorplan check waits for detailed placement, because globally placed
+# cells still lie inside the macro keep-outs. Release 1.2's stages run in one
+# make of their own, so that no two makes share its build folder.
+ci-flow: r12-netlist
+	$(R12_MAKE) -j 2 place ci-early EARLY_CONFIG=signoff/$(TOP)_1_2.toml
+	$(R12_MAKE) check_floorplan check_cells
 
 # the early check reads the globally placed database, so it runs beside repair
 # and detailed placement
+EARLY_CONFIG ?= signoff/$(TOP).toml
 ci-early: $(BUILD)/3_1_place_gp.odb
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out build/signoff_ci_early
+	signoff run $(EARLY_CONFIG) -j $(THREADS) --early $< --out build/signoff_ci_early
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -80,4 +86,5 @@ $(STAMPS)/$(1).md5: FORCE
 	@rm -f $$@.new
 endef
 
-include $(wildcard flow/*.mk)
+# synthesis first, since the copy's synthesis names its libraries as prerequisites
+include flow/synth.mk $(filter-out flow/synth.mk,$(wildcard flow/*.mk))

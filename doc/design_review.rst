@@ -299,3 +299,35 @@ this version.
      - medium
      - Open in release 1.1, whose database keeps 346.8 ps. The trunk guard (obstructions beside the trunks' M4 and M5 segments during the ECO routes, ``FLOOR_TRUNK_GUARD=1``) gave 339.9 ps with sign-off passing but for the views, which differ from release 1.1's; it is off in the release flow.
      - ``make floor-checks`` (``check_clock``) on both builds; run record "Trunk guard for the ECO routes (experiment)"
+
+Release 1.2
+-----------
+
+Release 1.2, release 1.1's function implemented afresh with scan chains
+ordered by clock gate and a new clock tree, was reviewed from the
+requirements and the plan's section on it. The ids of this table are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A cap of 1,000 hold cells cannot be met by scan order alone. Release 1.1's buffer chains end on 884 D pins and logic inputs, which no scan order touches, and at release 1.1's 1.36 cells a load pin these alone take about 1,200 cells. A tree that only brings the latest sink to 320 ps leaves about 75 ps of skew between other pairs and their cells.
+     - high
+     - The ``clk`` tree also gets a skew bound (at most 80 ps), and the budget is split: at most 1,200 hold cells, of which at most 100 end on scan inputs.
+     - ``make r12-checks`` (``flow/hold_cells.tcl``, ``check_clock``); run record "Release 1.2 build"
+   * - P2
+     - Links between leaves were to get a hold buffer or a lock-up latch where arrivals differ, but arrivals exist only after the tree and the restitch adds no cells. A link from a leaf at 250 ps into one at 340 ps is about 38 ps short at the restitch and falls to hold repair, and a latch added then would be a new, unbalanced sink. The rule also added cells where the capture clock is earlier, which needs none.
+     - medium
+     - At the restitch each chain runs from the latest clock arrival to the earliest (gates, then leaves, then flops), so that a link's capture clock is not later than its launch clock. Links that still are go to hold repair within the budget. No lock-up latches.
+     - tree step log (``scan: chain`` lines); ``make r12-checks`` (scan shift, hold-cell count)
+   * - P3
+     - Removing about 2,850 cells raises the SLVT share by a factor of 1.046, so a release 1.1 share above 23.9% would break the 25% limit, and the targets gave no SLVT figure.
+     - low
+     - No fault in fact: releases 1.0 and 1.1 use no SLVT cells. The targets name release 1.1's share (0).
+     - ``make r12-checks`` (``check_cells``); sign-off on release 1.2

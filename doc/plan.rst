@@ -471,3 +471,134 @@ the check, so the removed fillers are counted in the logs. The LEF view is
 unchanged, since pins and outline are kept and it obstructs whole layers;
 the Liberty views change with the new loads and paths and are rebuilt from
 the ECO database.
+
+Release 1.2: scan and clock-tree recovery
+-----------------------------------------
+
+Release 1.2 has exactly release 1.1's function, ports, outline, pins, macro
+placement and power grid, so its LEF equals release 1.0's and it replaces
+release 1.1 in the same top. It is implemented afresh from the synthesized
+netlist of release 1.1's copy (``build/floor/saluda_cfar/1_synth.v``, the
+sources with the ``eco/`` patches), with no change to the RTL, the model or
+the testbench. Its stages are release 1.0's scripts, run in a build folder of
+their own (``build/r12``) with release 1.2's settings on top
+(``flow/settings/release_1_2.tcl`` for the floorplan and scan stages,
+``flow/settings/release_1_2_route.tcl`` for the tree and the rounds after
+routing). Releases 1.0 and 1.1 select none of the new behaviour, so make
+rebuilds their databases byte for byte.
+
+What release 1.1 costs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below were read from release 1.0's database after the tree
+(run record "Clock tree and hold repair of release 1.1"). Hold repair after
+the tree inserted 3,853 ``BUFx2`` cells (281 um2) for 2,829 load pins. Of
+those cells 2,894 sit on scan links between flops behind different clock
+gates, and 287 on links between different leaves of one gate, because the
+chains run through each clock's flops by location alone. The median nominal
+clock difference across such a link is about 1 ps, but the hold check sees
+about 50 ps, since each flop's branch below the common trunk is about 300 ps
+long and the 5% derates act on it. A further 240 cells end on D pins and 430
+on other logic inputs. Input ports are timed from the clock's mean arrival,
+so their paths to the latest registers need hold cells too.
+
+The ``clk`` tree is 7 to 10 cells deep. The two window gates (1,775 flops
+each) carry the latest sinks, 319 to 365 ps at the tree's estimate, and the
+tree builder adds 27 delay buffers on the trunk to hold the short branches
+back. Leaves hold a median of 18 flops, and 72 of the 371 leaves spread over
+more than 30 um.
+
+Scan order
+~~~~~~~~~~
+
+After global placement each chain takes one clock gate's flops one after
+another. A gate's flops are visited in rows of 3 um, west to east and back,
+and the gates are visited from the south edge on, each time to the gate
+whose flops' centre is nearest. The clock's flops, so ordered, are cut into
+its chains at equal shares, so the seven ``clk`` chains hold 1,159 or 1,160
+flops and a gate's group is split only where a cut falls. The ``pclk``
+chain (457 flops) is ordered the same way. Chains still never cross a clock
+domain and never end on a synchronizer's first stage.
+
+After the tree is built and before any hold repair, each chain is ordered
+again from the tree's arrivals at SS and stitched again with nets only
+(``flow/scan_restitch.tcl``). The chain keeps its flops. Its gates run from
+the latest arrival to the earliest: the first is the latest, and each next
+one is the gate whose latest arrival passes the previous gate's earliest by
+the least. Inside a gate the leaves run from the latest arrival to the
+earliest, and inside a leaf the flops do. Among candidates within 4 ps (a
+leaf) or 2 ps (a flop) of the latest one left, the nearest comes next, which
+keeps links short. A buffer that placement's repair put on a link and that
+drives only that scan input moves with it to the new link, so no cell is
+added or removed. A link whose capture clock is still later than its launch
+clock goes to hold repair like any other path. No lock-up latches are added.
+
+Clock tree
+~~~~~~~~~~
+
+Leaf clusters hold at most 30 flops within 30 um, and the tree builder
+balances levels across the gates (``-balance_levels``). With release 1.0's
+clusters of 40 within 45 um on release 1.2's placement, the latest sink came
+to 371 ps at the tree's estimate, 136 ps after the earliest, and repair
+inserted 816 hold cells. The smaller clusters gave 356 ps, 114 ps and 511
+to 567 cells, and clusters of 20 within 25 um gave a deeper tree and 1,116
+cells (run record "Release 1.2 clock tree trials"). Every other part of the
+tree is release 1.0's: the root at the pin, leaves at the middle of their
+registers, SRAM clock pins on a copy of the buffer one level above the
+nearest register's leaf, and the trunk rule on M6 and M7.
+
+The tree builder places the clock gates itself, so moving a gate to its
+registers before the tree was undone. A buffer half way along the long trunk
+wires added a stage and raised the latest sink. Delay buffers on the inputs
+of early gates brought every gate's latest sink within 10 ps of the clock's
+latest, but left the spread inside the large gates (about 45 ps) and the
+derates, so the skew fell by less than 10 ps while hold cells rose to 733 to
+1,281. None of these is in the flow.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.1's goals: setup at least 35.5 ps at SS
+(release 1.0's 40.5 ps less 5 ps) and hold at least 10 ps at SS and FF in
+both modes. Release 1.0's placement had 54.8 ps of setup after the tree and
+lost 14 ps to the routed database. Release 1.2's fresh placement had 5.6 ps
+after the tree when repaired to 0, so the tree step repairs setup with a
+50 ps margin, and the rounds after routing act whenever setup is below 36 ps
+and repair it with a 40 ps margin. Hold is repaired to 10 ps after the final
+stitch, in the tree step and in the rounds after routing, at both corners.
+
+Hold-cell budget
+~~~~~~~~~~~~~~~~
+
+Scan ordering removes the cells on scan links but cannot touch those that
+end on D pins and logic inputs. In release 1.1 those were 884 load pins, and
+at release 1.1's 1.36 cells a load pin they alone take about 1,200 cells. The
+budget is therefore at most 1,200 hold cells in the final database, of which
+at most 100 end on scan inputs (the links between gates and between leaves
+that the restitch cannot order, a few cells each). ``flow/hold_cells.tcl``
+counts them: the cells that repair names ``holdN`` and the release 1.1 delay
+cells, each traced to the loads at the end of its chain. A cell whose chain
+reaches a scan input counts as ending on scan inputs.
+
+Area, power and SLVT
+~~~~~~~~~~~~~~~~~~~~
+
+Standard-cell area without fill may be at most 11,750 um2, against release
+1.1's 11,990 um2, and full-load standard-cell power at most 21.0 mW at SS
+with extracted parasitics, against 21.24 mW, measured with release 1.1's
+workload windows. Partial and idle load may not exceed release 1.1's 8.44
+and 2.05 mW and stay within 45% and 15% of full load. Removing about 2,850
+cells raises the SLVT share by a factor of 1.046 at most, and releases 1.0
+and 1.1 use no SLVT cells, so the 25% limit is not at risk.
+
+Checks
+~~~~~~
+
+``make signoff-1.2`` signs off ``signoff/saluda_cfar_1_2.toml``, which
+includes the specification's limits and adds the setup and hold goals and
+release 1.2's views under ``views/1.2``. ``make r12-checks`` runs the scan
+shift through all eight chains, the four-state check, the clock check at SS
+and FF (latest ``clk`` sink at most 320 ps, ``clk`` skew at most 80 ps,
+``pclk`` skew at most 48.5 ps), power at the three loads against the bounds
+above, the floorplan and cell checks and the hold-cell count, each failing
+when its bound is missed.

@@ -3,6 +3,15 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $thread_count
 
 set insertion_limit 350.0
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && $::env(CLOCK_INSERTION_LIMIT) ne ""} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+}
+
+# a release's own skew bounds, by clock
+set skew_limits {}
+if {[info exists ::env(CLOCK_SKEW_LIMITS)]} {
+  set skew_limits $::env(CLOCK_SKEW_LIMITS)
+}
 set corner $::env(CLOCK_CORNER)
 
 source $platform_dir/liberty_suppressions.tcl
@@ -112,12 +121,20 @@ foreach clock [all_clocks] {
     incr misses
     continue
   }
+  set skew [expr {$late - $early}]
   set verdict [expr {$late <= $insertion_limit ? "ok" : "MISS"}]
+  set skew_bound ""
+  if {[dict exists $skew_limits $name]} {
+    set skew_bound [format " (at most %.1f)" [dict get $skew_limits $name]]
+    if {$skew > [dict get $skew_limits $name]} {
+      set verdict MISS
+    }
+  }
   if {$verdict ne "ok"} {
     incr misses
   }
-  puts [format "%-4s %s %s: %d sinks, insertion %.1f to %.1f ps (at most %.0f), skew %.1f ps" \
-    $verdict $corner $name $count $early $late $insertion_limit [expr {$late - $early}]]
+  puts [format "%-4s %s %s: %d sinks, insertion %.1f to %.1f ps (at most %.0f), skew %.1f ps%s" \
+    $verdict $corner $name $count $early $late $insertion_limit $skew $skew_bound]
   puts "     earliest $early_pin"
   puts "     latest   $late_pin"
   report_branch $late_pin $name

@@ -1,4 +1,7 @@
 source [file dirname [info script]]/settings.tcl
+if {[info exists ::env(RELEASE_ROUTE_SETTINGS)] && $::env(RELEASE_ROUTE_SETTINGS) ne ""} {
+  source $::env(RELEASE_ROUTE_SETTINGS)
+}
 set_thread_count $thread_count
 
 source $platform_dir/liberty_suppressions.tcl
@@ -64,6 +67,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
@@ -71,7 +77,8 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$clock_tree_options
 
 # root at the pin
 # The tree builder puts the root buffer at the middle of the sinks, 84 um from the south
@@ -213,6 +220,12 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# chains in arrival order, before any hold repair
+if {[info exists scan_restitch] && $scan_restitch} {
+  source [file dirname [info script]]/scan_restitch.tcl
+  estimate_parasitics -placement
+}
 
 # repair
 # Case analysis on the test inputs would hide the scan paths from hold repair, so it

@@ -1,5 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings/eco.tcl
+if {[info exists ::env(RELEASE_ROUTE_SETTINGS)] && $::env(RELEASE_ROUTE_SETTINGS) ne ""} {
+  source $::env(RELEASE_ROUTE_SETTINGS)
+}
 set_thread_count $thread_count
 set output [file rootname $::env(OUTPUT_DB)]
 

@@ -37,6 +37,11 @@ foreach lib [[ord::get_db] getLibs] {
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area / $height_to_width) / $site_width)}]
 set core_height [expr {$row_height * round($height_to_width * $core_width / $row_height)}]
+
+# a release that keeps an earlier outline names its core
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set core_llx $die_margin
 set core_lly $die_margin
 set core_urx [expr {$core_llx + $core_width}]

@@ -1,7 +1,7 @@
 PNR_NETLIST ?= $(BUILD)/1_synth.v
 PNR_SDC ?= constraints/func.sdc
 PNR_SETTINGS ?= flow/settings.tcl
-SETTINGS_FLOORPLAN := flow/settings.tcl $(foreach stage,platform floorplan scan,flow/settings/$(stage).tcl)
+SETTINGS_FLOORPLAN := flow/settings.tcl $(foreach stage,platform floorplan scan,flow/settings/$(stage).tcl) $(RELEASE_SETTINGS)
 SETTINGS_PDN := $(SETTINGS_FLOORPLAN) flow/settings/pdn.tcl
 SETTINGS_PLACE := $(SETTINGS_PDN) flow/settings/place.tcl
 SETTINGS_CTS := $(SETTINGS_PLACE) flow/settings/cts.tcl

@@ -17,10 +17,10 @@ finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 final: gds
 
-$(eval $(call stamp,cts,$(SETTINGS_CTS) flow/cts.tcl $(ROUTE_SDC) $(wildcard constraints/*.tcl) $(BUILD)/3_place.odb))
+$(eval $(call stamp,cts,$(SETTINGS_CTS) $(RELEASE_ROUTE_SETTINGS) flow/cts.tcl flow/scan_restitch.tcl $(ROUTE_SDC) $(wildcard constraints/*.tcl) $(BUILD)/3_place.odb))
 $(eval $(call stamp,grt,$(SETTINGS_GRT) flow/grt.tcl $(BUILD)/4_cts.odb))
 $(eval $(call stamp,route,$(SETTINGS_DRT) flow/drt.tcl $(BUILD)/5_1_grt.odb))
-SETTINGS_ECO := $(SETTINGS_DRT) flow/settings/eco.tcl
+SETTINGS_ECO := $(SETTINGS_DRT) flow/settings/eco.tcl $(RELEASE_ROUTE_SETTINGS)
 $(eval $(call stamp,eco,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_2_route.odb))
 $(eval $(call stamp,eco2,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_3_eco.odb))
 $(eval $(call stamp,finish,$(SETTINGS_FINISH) flow/finish.tcl $(BUILD)/5_4_eco.odb))

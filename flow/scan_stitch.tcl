@@ -75,25 +75,82 @@ foreach inst [$block getInsts] {
   dict lappend by_clock $root $inst
 }
 
-# split each clock's flops into its chains by location, south to north
-set chains {}
-foreach clock [lsort -unique $chain_clocks] {
-  set indices [lsearch -all $chain_clocks $clock]
-  set flops [dict get $by_clock $clock]
-  set keyed {}
+# Ordered by clock gate, each chain takes the flops of one gate after another, the
+# gates visited from the south edge onwards, each to the nearest one left, and a
+# group is split only where a chain reaches its share of the clock's flops.
+proc centre {flops} {
+  set x 0.0
+  set y 0.0
   foreach flop $flops {
-    lappend keyed [list [lindex [location $flop] 1] $flop]
+    lassign [location $flop] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
   }
-  set flops {}
-  foreach entry [lsort -real -index 0 $keyed] {
-    lappend flops [lindex $entry 1]
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+proc by_clock_gate {flops row_height} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set count [llength $indices]
-  set total [llength $flops]
-  for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * $total / $count}]
-    set last [expr {($k + 1) * $total / $count - 1}]
-    dict set chains [lindex $indices $k] [snake [lrange $flops $first $last] $chain_row_height]
+  set left {}
+  dict for {net members} $groups {
+    lappend left [list $net {*}[centre $members]]
+  }
+  set ordered {}
+  lassign {0.0 -inf} here_x here_y
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    for {set i 0} {$i < [llength $left]} {incr i} {
+      lassign [lindex $left $i] net x y
+      set distance [expr {$here_y == -inf ? $y : abs($x - $here_x) + abs($y - $here_y)}]
+      if {$distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $left $best] net here_x here_y
+    set left [lreplace $left $best $best]
+    lappend ordered {*}[snake [dict get $groups $net] $row_height]
+  }
+  return $ordered
+}
+
+set chains {}
+if {[info exists scan_order] && $scan_order eq "clock_gate"} {
+  foreach clock [lsort -unique $chain_clocks] {
+    set indices [lsearch -all $chain_clocks $clock]
+    set flops [by_clock_gate [dict get $by_clock $clock] $chain_row_height]
+    set count [llength $indices]
+    set total [llength $flops]
+    for {set k 0} {$k < $count} {incr k} {
+      set first [expr {$k * $total / $count}]
+      set last [expr {($k + 1) * $total / $count - 1}]
+      dict set chains [lindex $indices $k] [lrange $flops $first $last]
+    }
+  }
+} else {
+  # split each clock's flops into its chains by location, south to north
+  foreach clock [lsort -unique $chain_clocks] {
+    set indices [lsearch -all $chain_clocks $clock]
+    set flops [dict get $by_clock $clock]
+    set keyed {}
+    foreach flop $flops {
+      lappend keyed [list [lindex [location $flop] 1] $flop]
+    }
+    set flops {}
+    foreach entry [lsort -real -index 0 $keyed] {
+      lappend flops [lindex $entry 1]
+    }
+    set count [llength $indices]
+    set total [llength $flops]
+    for {set k 0} {$k < $count} {incr k} {
+      set first [expr {$k * $total / $count}]
+      set last [expr {($k + 1) * $total / $count - 1}]
+      dict set chains [lindex $indices $k] [snake [lrange $flops $first $last] $chain_row_height]
+    }
   }
 }
 

@@ -57,7 +57,10 @@ placement 5 min against 12.6, detailed routing 14 min). The results are the
 same: ``rebuilt`` found the views of both releases equal to the committed
 ones, ``record`` found every figure of both releases equal to
 ``runs/signoff.csv``, and ``cmp`` found release 1.1's LEF equal to release
-1.0's.
+1.0's. The ``equiv`` check of both releases passed with a note that 14 of
+26,370 compare points of release 1.0 and 8 of 26,562 of release 1.1, the
+ranker ``ranks`` registers, rest on 20,000 random cycles of simulation and
+not on a proof.
 
 Project checks
 --------------

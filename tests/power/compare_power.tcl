@@ -101,6 +101,21 @@ if {$cells(workload) <= 0.0} {
   }
 }
 
+# a release's own bounds on standard-cell power, in mW
+if {[info exists ::env(POWER_LIMITS_MW)] && $::env(POWER_LIMITS_MW) ne ""} {
+  dict for {run limit} $::env(POWER_LIMITS_MW) {
+    if {$run ni $runs || ![string is double -strict $limit]} {
+      lappend failures "POWER_LIMITS_MW entry '$run $limit' names no run or bound"
+      continue
+    }
+    set verdict [expr {$cells($run) <= $limit ? "PASS" : "MISS"}]
+    if {$verdict eq "MISS"} {
+      incr missed
+    }
+    puts [format "%-9s %8.3f mW, limit %6.2f mW  %s" $run $cells($run) $limit $verdict]
+  }
+}
+
 foreach failure $failures {
   puts "FAIL: $failure"
 }

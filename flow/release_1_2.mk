@@ -1,0 +1,75 @@
+# Release 1.2 is implemented afresh from the copy's netlist, in a build folder of its
+# own. Its stages are release 1.0's scripts, run by a make of their own on that
+# folder with release 1.2's settings on top, so that release 1.0's stamps and
+# databases are never touched.
+R12_DIR := build/r12
+R12_BUILD := $(R12_DIR)/$(TOP)
+R12_SETTINGS := flow/settings/release_1_2.tcl
+R12_ROUTE_SETTINGS := flow/settings/release_1_2_route.tcl
+R12_NETLIST := $(R12_BUILD)/1_synth_copy.v
+R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) STAMPS=$(R12_DIR)/stamps \
+  PNR_NETLIST=$(R12_NETLIST) RELEASE_SETTINGS=$(R12_SETTINGS) RELEASE_ROUTE_SETTINGS=$(R12_ROUTE_SETTINGS) \
+  GATESIM_DIR=$(R12_DIR)/gatesim POWER_DIR=$(R12_DIR)/power POWER_BENCH="$(FLOOR_BENCH)"
+
+# release 1.2's own targets, measured by the checks below
+R12_CLOCK_LIMITS := CLOCK_INSERTION_LIMIT=320 CLOCK_SKEW_LIMITS="clk 80 pclk 48.5"
+R12_POWER_LIMITS := POWER_LIMITS_MW="workload 21.0 partial 8.44 idle 2.05"
+R12_HOLD_LIMITS := HOLD_CELLS_MAX=1200 HOLD_SCAN_MAX=100
+
+export RELEASE_SETTINGS RELEASE_ROUTE_SETTINGS
+
+# The copy's netlist is copied in only when its content changes. The make of
+# release 1.2's stages takes the copy as it stands, since with stamps of its own
+# it would otherwise build the copy again.
+ifeq ($(RELEASE_SETTINGS),)
+$(R12_NETLIST): $(FLOOR_BUILD)/1_synth.v
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+endif
+
+.PHONY: r12-netlist r12-place r12-global-place r12-cts r12-final r12-views r12-checks r12-handoff r12-handoff-check
+.PHONY: r12-views-commit signoff-1.2
+r12-netlist: $(R12_NETLIST)
+
+r12-global-place: $(R12_NETLIST)
+	$(R12_MAKE) global_place
+
+r12-place: $(R12_NETLIST)
+	$(R12_MAKE) place
+
+r12-cts: $(R12_NETLIST)
+	$(R12_MAKE) cts
+
+r12-final: $(R12_NETLIST)
+	$(R12_MAKE) final
+
+r12-views: r12-final
+	$(R12_MAKE) views
+
+r12-handoff: r12-final
+	$(R12_MAKE) handoff
+
+r12-handoff-check: r12-final
+	$(R12_MAKE) handoff-check
+
+r12-views-commit: r12-views
+	@mkdir -p views/1.2
+	cp $(COMMITTED_VIEWS:%=$(R12_BUILD)/handoff/%) views/1.2/
+
+# the project's own checks on the final database, each failing on a missed target
+r12-checks: r12-final floor-src
+	@status=0; \
+	$(R12_CLOCK_LIMITS) $(R12_POWER_LIMITS) $(R12_MAKE) -k scan-shift x-check power-ratios check_clock \
+	  GATESIM_DB=$(R12_BUILD)/6_final.odb POWER_DB=$(R12_BUILD)/6_final.odb || status=1; \
+	INPUT_DB=$(R12_BUILD)/6_final.odb RELEASE_SETTINGS=$(R12_SETTINGS) \
+	  openroad -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl || status=1; \
+	INPUT_DB=$(R12_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
+	$(R12_HOLD_LIMITS) INPUT_DB=$(R12_BUILD)/6_final.odb REPORT=$(R12_BUILD)/reports/hold_cells.txt \
+	  openroad -exit -no_init -threads $(THREADS) flow/hold_cells.tcl || status=1; \
+	exit $$status
+
+signoff-1.2: r12-final r12-views floor-src
+	@status=0; \
+	signoff run signoff/$(TOP)_1_2.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_2 || status=1; \
+	$(MAKE) --no-print-directory -k r12-checks || status=1; \
+	exit $$status
