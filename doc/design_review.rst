@@ -331,3 +331,33 @@ requirements and the plan's section on it. The ids of this table are its own.
      - low
      - No fault in fact: releases 1.0 and 1.1 use no SLVT cells. The targets name release 1.1's share (0).
      - ``make r12-checks`` (``check_cells``); sign-off on release 1.2
+   * - P4
+     - Found when the implemented section was reviewed from the requirements and the plan: the chosen tree gives 356 ps and 114 ps of skew at the tree's estimate, and nothing in the flow closes the gap to 320 ps and 80 ps.
+     - high
+     - Open. Three kinds of change were tried (smaller clusters with level balancing, gate and trunk placement, delay buffers on early gates and gates taken up the tree), and none reached the bounds; the checks keep the bounds and the misses stand in ``signoff/pending`` with their figures.
+     - run records "Release 1.2 clock tree trials" and "Release 1.2 build"; ``make r12-checks`` (``check_clock``)
+   * - P5
+     - The 1,200-cell budget takes release 1.1's 1.36 cells a load pin, which the scan links drive; on D pins and logic inputs release 1.1 had 670 cells for 884 pins (0.76 a pin), so a build 64% worse there would still pass.
+     - medium
+     - The budget is the specification's figure and stays. The count reports cells by end class, so a rise on D pins and logic inputs is seen against release 1.1's 670.
+     - ``flow/hold_cells.tcl`` in ``make r12-checks``; run record "Release 1.2 build"
+   * - P6
+     - The restitch cannot order the links between gates (about 43 plus the cuts) nor the scan-in port links, and each sees the derates on about 300 ps of branch, so 100 cells on scan inputs may not be enough.
+     - medium
+     - Measured rather than derived: the tree step left 72 to 92 cells on scan inputs in the trials and the build.
+     - ``make r12-checks`` (hold-cell count)
+   * - P7
+     - The restitch could end a chain on a synchronizer's first stage, since those flops sit near the clock roots and arrive early.
+     - low
+     - No fault: first stages stay plain flops and are on no chain (``sync_first_stage``), and the restitch keeps each chain's flops.
+     - ``make r12-checks`` (scan shift); sign-off ``crossings``
+   * - P8
+     - Hold in shift mode was not repaired in release 1.0's flow, and the core reset's stretch counter is short only in shift mode (3.2 ps at FF in release 1.2's routed database).
+     - medium
+     - Release 1.2 runs release 1.1's two delay passes after the rounds, which judge both modes at SS and FF, and then routes any open net.
+     - logs ``5_5_delay`` and ``5_6_delay``; sign-off ``slack`` and ``goals``
+   * - P9
+     - "Passes the previous gate's earliest by the least" could be read as a signed amount, which would put a gate far below next to one far above; and the order uses SS arrivals while hold binds at FF.
+     - low
+     - Only the amount by which the next gate's latest passes the previous gate's earliest counts, never less than zero; the plan says so. The order stays on SS arrivals; an order on FF arrivals was not tried, and links it would have ordered differently go to hold repair.
+     - tree step log (``scan: chain`` lines)

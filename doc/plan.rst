@@ -518,14 +518,14 @@ whose flops' centre is nearest. The clock's flops, so ordered, are cut into
 its chains at equal shares, so the seven ``clk`` chains hold 1,159 or 1,160
 flops and a gate's group is split only where a cut falls. The ``pclk``
 chain (457 flops) is ordered the same way. Chains still never cross a clock
-domain and never end on a synchronizer's first stage.
+domain, and synchronizers' first stages stay plain flops on no chain.
 
 After the tree is built and before any hold repair, each chain is ordered
 again from the tree's arrivals at SS and stitched again with nets only
 (``flow/scan_restitch.tcl``). The chain keeps its flops. Its gates run from
 the latest arrival to the earliest: the first is the latest, and each next
 one is the gate whose latest arrival passes the previous gate's earliest by
-the least. Inside a gate the leaves run from the latest arrival to the
+the least (an amount below zero counts as zero). Inside a gate the leaves run from the latest arrival to the
 earliest, and inside a leaf the flops do. Among candidates within 4 ps (a
 leaf) or 2 ps (a flop) of the latest one left, the nearest comes next, which
 keeps links short. A buffer that placement's repair put on a link and that
@@ -555,6 +555,13 @@ latest, but left the spread inside the large gates (about 45 ps) and the
 derates, so the skew fell by less than 10 ps while hold cells rose to 733 to
 1,281. None of these is in the flow.
 
+The tree builder can hang a register on a net that also feeds tree buffers, a
+stage above the leaves. In release 1.2's first build it did so with the lane
+0 port register ``beam[8]``, which then arrived 58 ps before the mean of the
+port registers, over sign-off's 50 ps port skew. After the rounds that follow
+routing, ``flow/clock_sinks.tcl`` moves every such register to the nearest
+leaf below its net, and both nets are routed again.
+
 Timing margins
 ~~~~~~~~~~~~~~
 
@@ -566,6 +573,13 @@ after the tree when repaired to 0, so the tree step repairs setup with a
 50 ps margin, and the rounds after routing act whenever setup is below 36 ps
 and repair it with a 40 ps margin. Hold is repaired to 10 ps after the final
 stitch, in the tree step and in the rounds after routing, at both corners.
+Those repairs see the functional constraints with the test inputs free, in
+which the reset ports are a false path for hold, so release 1.1's two delay
+passes (``flow/floor_delay.tcl``) follow the rounds: each judges both modes
+at SS and FF and gives a load pin below its aim a delay cell of its own, and
+a last step routes any net left without a wire. Sign-off read the worst hold
+of the first build 0.9 ps below the passes' own figure, so release 1.2's
+passes aim at 12 ps (``flow/settings/release_1_2_delay.tcl``).
 
 Hold-cell budget
 ~~~~~~~~~~~~~~~~

@@ -20,8 +20,8 @@ come with a clone of the branch.
      - 77a87b2, with the flow and databases of 3e7b079
      - signed off
    * - 1.2
-     - none yet
-     - in progress
+     - first build from the flow of 5da9f4b
+     - in progress, not signed off
 
 Release 1.0
 -----------
@@ -372,5 +372,18 @@ arrivals after the clock tree, and its ``clk`` tree is built to a lower
 latest sink and skew. The aim is to remove most of the hold buffers that
 release 1.1 spends on scan links, which toggle with the data in every mode,
 and to give the integrator margin under the 350 ps insertion limit.
-Releases 1.0 and 1.1 stay as they are. The results of release 1.2 are in
-preparation.
+Releases 1.0 and 1.1 stay as they are. The plan gives release 1.2's design
+and budgets (section "Release 1.2: scan and clock-tree recovery").
+
+Its first build cut the hold cells from release 1.1's 5,181 to 879 (93 of
+them ending on scan inputs) and the design area from 11,990 to 11,752 um2,
+with setup at +46.4 ps. It failed sign-off on the clock skew of one port
+register, which the tree had hung a stage above the leaves, and on hold
+(+9.1 ps in shift mode at FF against +10 ps), and it missed the latest
+``clk`` sink (339.7 ps against 320 ps), both skew bounds (131.0 ps against
+80 ps on ``clk``, 51.2 ps against 48.5 ps on ``pclk``) and the area bound by
+2 um2 (run records "Release 1.2 clock tree trials" and "Release 1.2
+build"). Sign-off's ``rtl`` check notes that 7 of its 26,562 compare points
+rest on 20,000 random cycles. The flow now moves such registers to a leaf
+and aims the delay passes at 12 ps; the build with those fixes and its
+sign-off are open.

@@ -1,6 +1,9 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings/eco.tcl
 source [file dirname [info script]]/settings/floor.tcl
+if {[info exists ::env(RELEASE_DELAY_SETTINGS)] && $::env(RELEASE_DELAY_SETTINGS) ne ""} {
+  source $::env(RELEASE_DELAY_SETTINGS)
+}
 source [file dirname [info script]]/floor_room.tcl
 source [file dirname [info script]]/floor_nets.tcl
 set_thread_count $thread_count

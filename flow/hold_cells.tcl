@@ -224,11 +224,15 @@ dict for {name inst} $hold_cells {
 # evidence of hold buffers under another name
 # A buffer between two flops that lie within 20 um of each other on a scan link, or
 # a kit delay cell (HB), is taken as a hold cell that the names above missed.
+# Buffers that repair names for ports, long wires and placement are not.
 set near_limit [expr {20 * $dbu}]
 set unnamed {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[dict exists $hold_cells [$inst getName]] || ![dict get $buffer_masters $master_name]} {
+    continue
+  }
+  if {[regexp {^(input|output|wire|place|split|rebuffer|max_length)[0-9]+$} [$inst getName]]} {
     continue
   }
   set net [output_net $inst]

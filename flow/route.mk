@@ -23,14 +23,16 @@ $(eval $(call stamp,route,$(SETTINGS_DRT) flow/drt.tcl $(BUILD)/5_1_grt.odb))
 SETTINGS_ECO := $(SETTINGS_DRT) flow/settings/eco.tcl $(RELEASE_ROUTE_SETTINGS)
 $(eval $(call stamp,eco,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_2_route.odb))
 $(eval $(call stamp,eco2,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_3_eco.odb))
-$(eval $(call stamp,finish,$(SETTINGS_FINISH) flow/finish.tcl $(BUILD)/5_4_eco.odb))
+# a later release may put steps of its own between the rounds and the finish
+FINISH_INPUT ?= $(BUILD)/5_4_eco.odb
+$(eval $(call stamp,finish,$(SETTINGS_FINISH) flow/finish.tcl $(FINISH_INPUT)))
 $(eval $(call stamp,gds,flow/gds.py $(BUILD)/6_final.def))
 $(STAMPS)/cts.md5: $(BUILD)/3_place.odb
 $(STAMPS)/grt.md5: $(BUILD)/4_cts.odb
 $(STAMPS)/route.md5: $(BUILD)/5_1_grt.odb
 $(STAMPS)/eco.md5: $(BUILD)/5_2_route.odb
 $(STAMPS)/eco2.md5: $(BUILD)/5_3_eco.odb
-$(STAMPS)/finish.md5: $(BUILD)/5_4_eco.odb
+$(STAMPS)/finish.md5: $(FINISH_INPUT)
 $(STAMPS)/gds.md5: $(BUILD)/6_final.odb
 
 # stage timing is also read at each corner in a session of its own, as sign-off reads it
@@ -82,7 +84,7 @@ $(BUILD)/5_4_eco.odb: $(STAMPS)/eco2.md5
 # the picture is drawn by the gui without a display
 $(BUILD)/6_final.odb: $(STAMPS)/finish.md5
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS)
-	INPUT_DB=$(BUILD)/5_4_eco.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
+	INPUT_DB=$(FINISH_INPUT) OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
 	  QT_QPA_PLATFORM=offscreen $(ROUTE_OPENROAD) flow/finish.tcl > $(ROUTE_LOGS)/6_final.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(ROUTE_LOGS)/6_final.log; exit 1; }
 	@grep -E '^final ' $(ROUTE_LOGS)/6_final.log

@@ -208,3 +208,33 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 0
      - 11,991
      - ``016_trunk_guard.rst``
+   * - releases 1.0 and 1.1 rebuilt for the release 1.2 analysis
+     - 38896ec
+     - both final databases and GDS, no sign-off
+     - +40.5 / +39.5
+     - 0
+     - FF +6.8 / +10.3 (finish reports)
+     -
+     -
+     - 11,907 / 11,990
+     - ``017_release_1_1_clock_and_hold.rst``
+   * - release 1.2 clock tree trials (eight settings on one placement)
+     - 5da9f4b and trial settings
+     - clock tree and its repair
+     - +0.8 to +6.3 (repair to 0)
+     - 0
+     - 
+     -
+     -
+     -
+     - ``018_release_1_2_tree_trials.rst``
+   * - release 1.2 first build
+     - 5da9f4b with the delay passes
+     - final database, GDS, views, sign-off (27 passed; ``clocks`` and ``goals`` failed)
+     - +46.4
+     - 0
+     - +9.1 (shift, FF)
+     - 0
+     - 0
+     - 11,752
+     - ``019_release_1_2_build.rst``

@@ -13,6 +13,20 @@ saluda_cfar,setup_slack_ns,0.040532
 saluda_cfar,synth_cells,61603
 saluda_cfar,timed_endpoints,35112
 saluda_cfar,wire_length_um,315277
+saluda_cfar_1_2,bench_map_cycles,263199
+saluda_cfar_1_2,cell_area_um2,8635.44
+saluda_cfar_1_2,core_area_um2,21078
+saluda_cfar_1_2,die_area_um2,22055.3
+saluda_cfar_1_2,excepted_endpoints,1688
+saluda_cfar_1_2,exceptions,11
+saluda_cfar_1_2,hold_slack_ns,0.009075
+saluda_cfar_1_2,max_delays_ns,16
+saluda_cfar_1_2,period_ns,1
+saluda_cfar_1_2,power_mw,47.9649
+saluda_cfar_1_2,setup_slack_ns,0.046372
+saluda_cfar_1_2,synth_cells,62207
+saluda_cfar_1_2,timed_endpoints,35370
+saluda_cfar_1_2,wire_length_um,327801
 saluda_cfar_floor,bench_map_cycles,263199
 saluda_cfar_floor,cell_area_um2,8874.18
 saluda_cfar_floor,core_area_um2,21078

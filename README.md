@@ -16,12 +16,40 @@ floor.
 | --- | --- | --- | --- |
 | 1.0 | d76b126 | signed off | the detector as specified |
 | 1.1 | 77a87b2 | signed off, current | adds the `FLOOR` register (0x044), a lower bound on the threshold, as a functional ECO on release 1.0's routed database |
-| 1.2 | none yet | in progress, no figures | release 1.1's function implemented again from its synthesized netlist, with scan chains ordered by clock gate and a tighter clock tree |
+| 1.2 | first build from the flow of 5da9f4b | in progress, not signed off | release 1.1's function implemented again from its synthesized netlist, with scan chains ordered by clock gate and a new clock tree |
 
 Releases 1.0 and 1.1 have the same outline, pins and LEF, and release 1.2
 keeps them, so a later release replaces an earlier one in the same top. The
 history, results and open items of each release are given in
 [Saluda-CFAR releases](doc/releases.rst).
+
+## Release 1.2 in progress
+
+Release 1.2 is built in `build/r12` by `make r12-final` and signed off by
+`make signoff-1.2` (plan, section "Release 1.2: scan and clock-tree
+recovery"). Its first build, from the flow of commit 5da9f4b with the delay
+passes, failed sign-off on one port register's clock skew and on the hold
+goal, and the flow of this commit fixes both; that build had not finished
+when this commit was made. Figures of the first build (run record "Release
+1.2 build"):
+
+| Target (release 1.2's own unless stated) | First build | Release 1.1 |
+| --- | --- | --- |
+| hold cells at most 1,200, at most 100 ending on scan inputs | 879, 93 on scan inputs (64.0 um2) | 5,181, 4,042 on scan inputs |
+| latest `clk` sink at most 320 ps at SS | 339.7 ps, missed | 346.8 ps |
+| `clk` skew at most 80 ps at SS | 131.0 ps, missed (one register hung a stage early) | 102.3 ps |
+| `pclk` skew at most 48.5 ps | 51.2 ps, missed | 62.3 ps |
+| design area without fill at most 11,750 um2 | 11,752 um2, missed | 11,990 um2 |
+| setup at SS at least +35.5 ps | +46.4 ps | +39.5 ps |
+| hold at SS and FF in both modes at least +10 ps | +9.1 ps (shift, FF), missed | +10.3 ps |
+| power at full, partial and idle load | not measured | 21.24, 8.44, 2.05 mW |
+| SLVT at most 25%, flops behind gates at least 90% | 0%, 97.9% | 0%, 97.9% |
+| LEF equal to release 1.0's | equal | equal |
+| sign-off | FAIL: `clocks` (port skew 57.6 ps against 50) and `goals` (hold); 27 checks passed | SIGNOFF PASS |
+
+Sign-off's `rtl` check passes release 1.2 with the note that 7 of 26,562
+compare points (the ranker `ranks` registers) rest on 20,000 random cycles
+and not on a proof. Each miss stands in `signoff/pending`.
 
 ## Results of release 1.1
 
@@ -63,6 +91,18 @@ model, cases and tests, the ECO stage, sign-off of the ECO database, every
 project check, and the hand-off views with their read-back are closed.
 Release 1.0's database, from which the ECO starts, stays as it is.
 
+Release 1.2 is open. Its flow, the chains ordered by clock gate and again
+from the tree's arrivals, the hold-cell count and the checks with release
+1.2's bounds are in place, and the hold-cell budget is met in the first
+build. Open: sign-off of a build with this commit's fixes (the port register
+moved to a leaf, the delay passes aiming at 12 ps), `make r12-checks` and
+`make r12-handoff-check` on it, the latest `clk` sink, both skews and the
+area bound above, power at the three loads, and one `make signoff RELEASE=1`
+of all three releases from a clean checkout. Releases 1.0 and 1.1 select
+none of release 1.2's behaviour: their floorplan, global placement and tree
+stages rebuilt with this flow equal release 1.0's databases of commit
+38896ec byte for byte, but their full rebuild with it has not been run.
+
 These items of release 1.1 are open:
 
 - The latest `clk` sink is at 346.8 ps at SS, 3.2 ps inside the 350 ps limit,
@@ -103,7 +143,7 @@ read the placed one. With release 1.2's flow in CI, a clean checkout took
 25 min 9 s while two flow runs shared the machine; the time with nothing
 else running is not yet measured.
 
-    make signoff            # both releases to GDS, their views, signoff run --record, own checks
+    make signoff            # all three releases to GDS, their views, signoff run --record, own checks
     make signoff RELEASE=1  # the same with the release bars
     make handoff            # GDS, LEF, Liberty, netlist, SPEF, SDC and power reports
     make handoff-check      # reads every view back
@@ -112,13 +152,18 @@ else running is not yet measured.
 holds against `views/`, and runs the full sign-off and the project's own
 checks of release 1.0. A second job applies release 1.1's ECO to release
 1.0's final database and signs it off, and the ECO database's own checks
-come last. The command fails if any check fails. `make handoff` writes into
+come last. A third job builds release 1.2 in `build/r12`, signs it off and
+runs its checks. The command fails if any check fails. `make handoff` writes into
 `build/saluda_cfar/handoff/`. Stage targets are `synth`, `floorplan`, `pdn`,
 `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` and `views`. Release 1.1 has `floor-src` (the patched copy),
 `floor-synth`, `floor-patch`, `floor-eco-place`, `floor-route`, `floor-hold`,
 `floor-final`, `floor-gds`, `floor-views`, `floor-checks`, `floor-frozen`,
 `floor-picture`, `floor-patch-check` and `floor-handoff-check`, each on
 release 1.0's final database (`FLOOR_TRUNK_GUARD=1` adds the trunk guard).
+Release 1.2 has `r12-place`, `r12-cts`, `r12-final`, `r12-views`,
+`r12-views-commit`, `r12-checks`, `r12-handoff`, `r12-handoff-check` and
+`signoff-1.2`, and `make hold-cells-selftest` shows the hold-cell count
+failing one cell over its own count.
 `make reset-window` measures the reset timing of the interface
 specification, `make cases` regenerates `tests/cases` from the reference
 model, `make model-check` checks the model, and `make -C tests/unit` runs
@@ -135,7 +180,7 @@ the unit benches.
 | `eco/` | release 1.1's changes to the RTL, model, testbench, cases and file list, as patches |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the view and read-back scripts and their make rules |
-| `views/` | the LEF and Liberty views of release 1.0, and release 1.1's in `views/1.1` |
-| `signoff/` | the sign-off configurations of both releases, the specification's limits and release 1.1's frozen table |
+| `views/` | the LEF and Liberty views of release 1.0, release 1.1's in `views/1.1` and release 1.2's first build's in `views/1.2` |
+| `signoff/` | the sign-off configurations of the three releases, the specification's limits, release 1.1's frozen table and the pending list |
 | `doc/` | plan, interface specification, design review, verification, integration notes and releases |
 | `runs/` | the table of runs and a record of each run that decided something |
