@@ -385,5 +385,6 @@ register, which the tree had hung a stage above the leaves, and on hold
 2 um2 (run records "Release 1.2 clock tree trials" and "Release 1.2
 build"). Sign-off's ``rtl`` check notes that 7 of its 26,562 compare points
 rest on 20,000 random cycles. The flow now moves such registers to a leaf
-and aims the delay passes at 12 ps; the build with those fixes and its
-sign-off are open.
+and aims the delay passes at 12 ps. The second build with those fixes
+stopped in the first delay pass's detailed routing (DRT-1231) after hold at
+FF fell to 0.7 ps, so a signed-off build of release 1.2 is open.

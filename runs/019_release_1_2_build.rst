@@ -130,3 +130,29 @@ first build: the rest of ``make r12-checks`` (scan shift, four-state, power at
 the three loads, floorplan check) and the read-back of the views. Release 1.1's figures are those of the
 README at commit 38896ec and of run record "Clock tree and hold repair of
 release 1.1".
+
+Second build
+------------
+
+The flow of commit 79f00cd was run from the first build's rounds database
+(same stamps, four threads). ``flow/clock_sinks.tcl`` moved ``beam[8]`` from
+the branch net to ``clknet_leaf_0`` of lane 0's configuration gate, and both
+nets were routed again with no violation::
+
+  clock sink g_lane\[0\].u_lane.beam\[8\] moved from clknet_1_1__leaf_g_lane\[0\].u_lane.config_clk to clknet_leaf_0_g_lane\[0\].u_lane.config_clk
+  floor route: 0 violations, 0 antenna nets, 0 nets without a wire
+
+The first delay pass then read hold at FF of 0.7 ps, against 7.2 ps before
+the move, with 161 load pins below its 12 ps aim and five more in shift
+mode. It inserted 181 delay cells, and its detailed route stopped::
+
+  floor delay before ff: setup WNS 244.5 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps
+  floor delay: 181 delay cells inserted
+  [ERROR DRT-1231] Pin u_config_copy.core_config\[115\]/SE does not have access point
+
+So the second build has no final database. Not yet known: why moving one
+register lowered hold at FF by 6.5 ps. The leaf chosen is the one whose
+driver lies nearest the register, and its registers now share that leaf's
+wire with ``beam[8]``, so that leaf's arrival and the hold of paths out of
+it are the first things to read. The router's stop is the one that
+destroying the wires of the pin's net and routing again has cleared before.

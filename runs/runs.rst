@@ -238,3 +238,13 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - 0
      - 11,752
      - ``019_release_1_2_build.rst``
+   * - release 1.2 second build (register moved to a leaf, delay passes at 12 ps)
+     - 79f00cd
+     - first delay pass, stopped in detailed routing (DRT-1231)
+     - +46.1
+     - 0
+     - FF +0.7 before the pass
+     - 0
+     - stopped
+     -
+     - ``019_release_1_2_build.rst``

@@ -29,8 +29,9 @@ Release 1.2 is built in `build/r12` by `make r12-final` and signed off by
 `make signoff-1.2` (plan, section "Release 1.2: scan and clock-tree
 recovery"). Its first build, from the flow of commit 5da9f4b with the delay
 passes, failed sign-off on one port register's clock skew and on the hold
-goal, and the flow of this commit fixes both; that build had not finished
-when this commit was made. Figures of the first build (run record "Release
+goal. The flow of commit 79f00cd moves that register to a leaf and aims the
+delay passes at 12 ps, but its second build stopped in the first delay
+pass's detailed routing (DRT-1231) after hold at FF fell to 0.7 ps. Figures of the first build (run record "Release
 1.2 build"):
 
 | Target (release 1.2's own unless stated) | First build | Release 1.1 |
@@ -94,8 +95,8 @@ Release 1.0's database, from which the ECO starts, stays as it is.
 Release 1.2 is open. Its flow, the chains ordered by clock gate and again
 from the tree's arrivals, the hold-cell count and the checks with release
 1.2's bounds are in place, and the hold-cell budget is met in the first
-build. Open: sign-off of a build with this commit's fixes (the port register
-moved to a leaf, the delay passes aiming at 12 ps), `make r12-checks` and
+build. Open: a build with the port register moved to a leaf that gets through
+the delay passes (the second build stopped there), its sign-off, `make r12-checks` and
 `make r12-handoff-check` on it, the latest `clk` sink, both skews and the
 area bound above, power at the three loads, and one `make signoff RELEASE=1`
 of all three releases from a clean checkout. Releases 1.0 and 1.1 select
@@ -139,9 +140,9 @@ target runs `signoff run --only lock,design,bench,coverage,mutants` on the
 configurations of releases 1.0 and 1.1 beside release 1.2's flow through
 placement. `signoff run --early` reads release 1.2's globally placed database
 while repair and detailed placement go on, and the floorplan and cell checks
-read the placed one. With release 1.2's flow in CI, a clean checkout took
-25 min 9 s while two flow runs shared the machine; the time with nothing
-else running is not yet measured.
+read the placed one. With release 1.2's flow in CI, a clean checkout of
+commit 79f00cd took 31 min 45 s with nothing else running, over the
+20-minute aim; that is open.
 
     make signoff            # all three releases to GDS, their views, signoff run --record, own checks
     make signoff RELEASE=1  # the same with the release bars
