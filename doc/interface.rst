@@ -33,6 +33,10 @@ domain. The ``clk`` domain stays in reset for 34 cycles of ``clk`` after
 register file always sees a core reset, however short the pulse. Each reset
 alone is specified under `Resets`_.
 
+``pclk`` may stop while ``clk`` runs. The lanes keep running on the core
+configuration, and the status registers and ``FRAME_ERROR`` are current again
+from the second status transfer after ``pclk`` restarts.
+
 Ports
 -----
 
@@ -142,15 +146,18 @@ other cell.
 
 ``map_tready`` is low while the core is in reset, until the core holds a
 valid configuration (see `Configuration transfer`_), while the lane finishes a
-map, and while the lane is stalled by a full output path. A cell is accepted
+map (with the exception given under `Framing errors`_), and while the lane is
+stalled by a full output path. A cell is accepted
 in a cycle with ``map_tvalid`` and ``map_tready`` both high. Gaps in
 ``map_tvalid`` are allowed anywhere. The lane holds all of its state through
 a gap.
 
 After the last cell of a map the lane finishes the map by itself: it
-evaluates the last Doppler row, sends its remaining detections and then the
-map's end-of-map record, and only then raises ``map_tready`` for the next
-map. Maps of one lane never overlap. A lane copies the core configuration in
+evaluates the last Doppler row, queues its remaining detections and then the
+map's end-of-map record, and raises ``map_tready`` for the next map once that
+record is queued. The record can therefore leave the port after the next
+map's first cells are accepted, about six cycles later with ``det_tready``
+high and later under backpressure. Maps of one lane never overlap. A lane copies the core configuration in
 the cycle in which it accepts cell 0 of a map and uses that copy for the whole
 map.
 
@@ -168,7 +175,9 @@ and sets the lane's sticky error bit (see `Registers`_).
   map give no detection, and the next cell accepted is cell 0 of a new map.
 * Cell 262,143 without ``map_tlast`` ends the map normally, with the flag set.
   The lane then accepts and discards cells up to and including the next cell
-  with ``map_tlast``, and the cell after that is cell 0 of a new map.
+  with ``map_tlast``, and the cell after that is cell 0 of a new map. While
+  the lane finishes that map it can accept up to two of the cells that it
+  discards, because ``map_tready`` falls one or two cycles after cell 262,143.
 
 Detection
 ---------
@@ -244,8 +253,9 @@ Records
 
 Every record is one 64-bit transfer on ``det_tdata``. ``det_tid`` carries the
 lane, so each lane's records form their own AXI4-Stream packet, closed by its
-end-of-map record with ``det_tlast`` high. Records of different lanes
-interleave in any order. No record is ever dropped: when ``det_tready`` is
+end-of-map record with ``det_tlast`` high. When several lanes have a record
+ready, the packer takes them in turn, one a cycle, so no lane waits behind
+another's burst. No record is ever dropped: when ``det_tready`` is
 low, the 64-entry detection FIFO fills, then the lanes' output queues, and
 then the lanes stall and drop ``map_tready``.
 
@@ -295,11 +305,13 @@ Throughput
 A lane accepts one cell per cycle while the detection stream keeps up. A map
 of 262,144 cells takes 263,300 cycles or fewer from the acceptance of cell 0
 to the transfer of its end-of-map record, with ``map_tvalid`` and
-``det_tready`` held high and every lane running, as long as the lanes
-together make no more than one record per cycle averaged over the 64-entry
-FIFO. The port carries one record per cycle, so a burst of detections beyond
-that rate (a bright ridge along a whole Doppler row in both lanes, or a
-threshold of 0) stalls the lanes and lengthens the map by the excess records.
+``det_tready`` held high and every lane running, as long as no lane makes
+more than one record per ``LANES`` cycles, averaged over its four-entry
+output queue. The packer takes one record a cycle from the queues in turn,
+the rate at which the port drains the FIFO, so while the port keeps up the
+FIFO absorbs no burst. A lane that runs more than about four records ahead of
+its share stalls, and its map lengthens by the excess records (a bright ridge
+along a Doppler row, or a threshold of 0).
 The testbench prints the map time of its sustained run, with about 50
 detections a map, as ``FIGURE map_cycles N``.
 
@@ -409,19 +421,19 @@ listed read as 0 and ignore writes.
      - 0
      - threshold floor, release 1.1 only (see `Threshold floor`_)
    * - 0x100 + 16n
-     - ``MAPS`` of lane n
+     - ``MAPS`` of lane n, n = 0 to ``LANES`` - 1
      - R
      - 15:0
      - 0
      - maps ended by the lane, modulo 2^16
    * - 0x104 + 16n
-     - ``DETECTIONS`` of lane n
+     - ``DETECTIONS`` of lane n, n = 0 to ``LANES`` - 1
      - R
      - 18:0
      - 0
      - detection records of the lane's last ended map
    * - 0x108 + 16n
-     - ``ERRORS`` of lane n
+     - ``ERRORS`` of lane n, n = 0 to ``LANES`` - 1
      - R
      - 7:0
      - 0
@@ -449,17 +461,21 @@ the acknowledge. Both levels pass through two-flop synchronizers, and both
 reset to low, so no reset of one side can be taken for a request or an
 acknowledge by the other.
 
-A transfer starts when the register file is idle, the core is out of reset,
-the acknowledge is low, and either an apply is pending or the core has no
-valid configuration and ``DIRTY`` is low. Writing 1 to ``APPLY`` makes an
+A transfer starts when no transfer is in progress, no configuration write
+completes in the same cycle, the core is out of reset, the acknowledge is
+low, and either an apply is pending or the core has no valid configuration
+and ``DIRTY`` is low. An apply written with no transfer in progress raises
+the request at the ``pclk`` edge after the ``APPLY`` write completes, so a
+configuration write right behind it always waits and is not carried. Writing 1 to ``APPLY`` makes an
 apply pending and clears ``DIRTY``; the pending apply is taken by the next
 transfer. A write to a configuration register sets ``DIRTY``.
 
 A write to a configuration register while a transfer is in progress waits,
 with ``apb_pready`` low, until the transfer has ended, and then completes,
 so the core never copies a register that is changing. Reads, and writes to
-``CTRL`` and ``STATUS``, never wait. A transfer takes about five ``pclk``
-cycles. When a pending apply and a waiting configuration write meet at the
+``CTRL`` and ``STATUS``, never wait. ``APPLY`` reads 0 from the seventh
+``pclk`` edge after the edge that completes the ``APPLY`` write, and a
+configuration write right behind ``APPLY`` takes six wait states. When a pending apply and a waiting configuration write meet at the
 end of a transfer, the transfer goes first and the write completes after it.
 A transfer cut off by a core reset leaves its apply pending, so ``APPLY``
 reads 1 until the transfer after the reset has delivered the registers.
@@ -475,19 +491,21 @@ reset or the 32 cycles after it; the holding register is not cleared by a
 core reset, and its clock gate is the one gate whose enable does not include
 the reset. After a core reset the core keeps its request
 low for 32 cycles of ``clk`` and until the acknowledge is low, then sends the
-cleared counters. The registers therefore show a count at most about 60 ns
-old, never a mixture of two counts. The exception is the first transfer
-after an APB reset, which can carry counts held since before that reset;
-the next transfer, about 45 ns later, brings current ones.
+cleared counters. The registers therefore show a count at most 60 ns old,
+never a mixture of two counts. The exception is the first transfer after an
+APB reset, which can carry counts held since before that reset; the next
+transfer, within 60 ns, brings current ones.
 
 Each status word also carries one event bit per lane, set when at least one
 map of that lane has ended with the framing error flag since the previous
 word was loaded. ``FRAME_ERROR`` is set by every status transfer whose event
 bit is set, so it is set by the 256th flagged map as by the first, although
 ``ERRORS`` then wraps to 0. The first transfer after an APB reset only loads
-the counts, so errors counted before that reset are not reported again. A
-map that ends flagged shortly before a core reset can lose its end-of-map
-record in the reset and still set ``FRAME_ERROR``.
+the counts, so errors counted before that reset are not reported again. The
+core keeps a lane's event until the next status load and a core reset clears
+it, so a map that ends flagged within 60 ns before a core reset may leave
+``FRAME_ERROR`` clear. Such a map can also lose its end-of-map record in the
+reset and still set the bit.
 
 Resets
 ------
@@ -523,12 +541,16 @@ Resets
    * - ``presetn`` alone
      - Lanes keep running on the core configuration, which stays in use until
        the next transfer.
-     - Every register returns to its reset value, a pending apply is
-       dropped. ``apb_pready`` falls as soon as ``presetn`` falls, before the
-       next edge of ``pclk``, and stays low while the domain is in reset, so
-       no access completes during the reset. The domain leaves reset two
-       ``pclk`` edges after ``presetn`` rises, and an access still open then
-       waits until it has and completes after it.
+     - Every register returns to its reset value at the second ``pclk``
+       edge after ``presetn`` falls. ``apb_pready`` falls as soon as
+       ``presetn`` falls, before the next edge of ``pclk``, and stays low
+       while the domain is in reset, so no access completes during the
+       reset. A transfer whose request has risen by the first ``pclk`` edge
+       after ``presetn`` falls completes, and a pending apply whose transfer
+       has not started by then is dropped, so the core keeps its previous
+       configuration or takes the transferred one, whole. The domain leaves
+       reset two ``pclk`` edges after ``presetn`` rises, and an access still
+       open then waits until it has and completes after it.
        Status registers read 0 until the next status transfer ends.
 
 Release of both resets
@@ -556,7 +578,7 @@ configuration write held open through both resets (``apb_psel`` and
      - Outcome at the ports
    * - out of reset
      - transfer, then write
-     - The write waits with ``apb_pready`` low until the transfer has ended, about five ``pclk`` cycles, and ``map_tready`` rises while it waits. The core holds the reset values. When the write completes, ``CTRL`` reads ``CORE_VALID`` and ``DIRTY`` set, and the written value reaches the core with the next apply.
+     - The write waits with ``apb_pready`` low until the transfer has ended, and ``map_tready`` rises while it waits. The core holds the reset values. When the write completes, ``CTRL`` reads ``CORE_VALID`` and ``DIRTY`` set, and the written value reaches the core with the next apply.
    * - in reset
      - write, then no transfer
      - The write completes with its one wait state after the register file leaves reset, without waiting for a transfer, and sets ``DIRTY``, so no transfer starts when the core leaves reset. ``CTRL`` reads ``DIRTY`` set and ``CORE_VALID`` clear, and ``map_tready`` stays low until software writes ``APPLY``, after which the core holds the registers with the written value.
@@ -584,7 +606,7 @@ Requests that meet
    * - Case
      - Outcome
    * - A status transfer whose event bit is set for a lane arrives in the same ``pclk`` cycle in which software writes 1 to that lane's ``FRAME_ERROR``
-     - The bit stays set; setting wins. A map that ends flagged sets the bit with the next status transfer, within about 60 ns of its end-of-map record.
+     - The bit stays set; setting wins. A map that ends flagged sets the bit with the next status transfer, within 60 ns of its end-of-map record.
    * - A configuration write while a transfer is in progress
      - The write waits until the transfer ends, then completes. The core holds the values from before the write.
    * - ``APPLY`` written while a transfer is in progress
