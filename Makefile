@@ -11,7 +11,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := /usr/bin/python3
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all FORCE ci ci-function ci-floor ci-flow ci-early signoff
+.PHONY: all FORCE ci ci-function ci-floor ci-reset ci-flow ci-early signoff
 all: final views
 
 # the whole sign-off: every level rebuilt to GDS, the views that sign-off
@@ -19,27 +19,27 @@ all: final views
 # project's own checks on the final database. RELEASE=1 applies the release
 # bars, which compare the figures with runs/signoff.csv instead of writing it.
 # Release 1.1 follows on release 1.0's final database: the ECO, its sign-off
-# configuration and the same project checks on the ECO database. Release 1.2
-# is built from the copy's netlist, signed off and checked against its own targets.
+# configuration and the same project checks on the ECO database. Release 1.2,
+# whose work is deferred, has a target of its own (signoff-1.2).
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 #
 # Release 1.0's sign-off run and checks go beside the ECO stage, which starts
-# from release 1.0's final database, and release 1.2's flow runs beside both
-# in a build folder of its own, so the three share the machine in three jobs.
+# from release 1.0's final database, so the two share the machine in two jobs.
 # The ECO database's checks come last: they share stamps with release 1.0's.
 # Each part runs whatever the others give, and the target fails if any fails.
 .PHONY: signoff-1.0 signoff-1.1-run
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-1.0 signoff-1.1-run signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-1.0 signoff-1.1-run || status=1; \
 	$(MAKE) --no-print-directory -k floor-checks || status=1; \
 	exit $$status
 
 signoff-1.0: final views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift x-check power-ratios check_clock check_floorplan \
-	  GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift x-check power-ratios check_clock check_floorplan reset-window reset-paths \
+	  GATESIM_DB=$(BUILD)/6_final.odb POWER_DB=$(BUILD)/6_final.odb RESET_PATHS_ODB=$(BUILD)/6_final.odb \
+	  RESET_PATHS_LOG=$(BUILD)/logs/reset_paths_final.log || status=1; \
 	INPUT_DB=$(BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
 	exit $$status
 
@@ -47,10 +47,10 @@ signoff-1.0: final views
 signoff-1.1-run: views floor-src floor-final floor-gds floor-views
 	signoff run signoff/$(TOP)_floor.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_floor
 
-# continuous integration: function checks of releases 1.0 and 1.1, and release
-# 1.2's flow through placement with the early constraint check and the floorplan
-# and cell checks
-ci: ci-function ci-floor ci-flow
+# continuous integration: function checks of releases 1.0 and 1.1, the reset
+# paths of both synthesized netlists, and release 1.0's flow through placement
+# with the early constraint check and the floorplan and cell checks
+ci: ci-function ci-floor ci-reset ci-flow
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff_ci_function
@@ -58,12 +58,15 @@ ci-function:
 ci-floor: floor-src
 	signoff run signoff/$(TOP)_floor.toml -j $(THREADS) --only $(CI_CHECKS) --out build/signoff_ci_floor
 
-# The floorplan check waits for detailed placement, because globally placed
-# cells still lie inside the macro keep-outs. Release 1.2's stages run in one
-# make of their own, so that no two makes share its build folder.
-ci-flow: r12-netlist
-	$(R12_MAKE) -j 2 place ci-early EARLY_CONFIG=signoff/$(TOP)_1_2.toml
-	$(R12_MAKE) check_floorplan check_cells
+ci-reset: synth floor-synth
+	$(MAKE) --no-print-directory reset-paths
+	$(MAKE) --no-print-directory reset-paths RESET_PATHS_NETLIST=$(FLOOR_BUILD)/1_synth.v \
+	  RESET_PATHS_LOG=$(FLOOR_BUILD)/logs/reset_paths.log
+
+# the floorplan check waits for detailed placement, because globally placed
+# cells still lie inside the macro keep-outs
+ci-flow: place ci-early
+	$(MAKE) --no-print-directory check_floorplan check_cells
 
 # the early check reads the globally placed database, so it runs beside repair
 # and detailed placement

@@ -18,10 +18,11 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 # asynchronous resets
 # Each reset pin is bounded to one period of its own clock at its
-# synchronizer, whose flops are the only ones with an asynchronous clear.
+# synchronizers, whose flops are the only ones with an asynchronous clear or
+# preset.
 # Removal is not checked because the synchronizer releases its domain on its
 # own clock.
 foreach {port clock} {rst_n clk presetn pclk} {
-  set_max_delay -ignore_clock_latency [get_property [get_clocks $clock] period] -from [get_ports $port] -to [get_pins */RESETN]
+  set_max_delay -ignore_clock_latency [get_property [get_clocks $clock] period] -from [get_ports $port] -to [get_pins {*/RESETN */SETN}]
   set_false_path -hold -from [get_ports $port]
 }

@@ -27,4 +27,4 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
 # The synchronizers' release is not checked for removal, as in functional mode:
 # a release that comes too close to the edge only delays the first stage, and
 # the second resolves it. Their flops are on no chain and are bypassed in test mode.
-set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_pins */RESETN]
+set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_pins {*/RESETN */SETN}]

@@ -300,6 +300,64 @@ this version.
      - Open in release 1.1, whose database keeps 346.8 ps. The trunk guard (obstructions beside the trunks' M4 and M5 segments during the ECO routes, ``FLOOR_TRUNK_GUARD=1``) gave 339.9 ps with sign-off passing but for the views, which differ from release 1.1's; it is off in the release flow.
      - ``make floor-checks`` (``check_clock``) on both builds; run record "Trunk guard for the ECO routes (experiment)"
 
+Reset assertion
+---------------
+
+The change that registers each domain's logic reset (plan, section Resets)
+was reviewed from the requirements and the changed plan only. The first two
+rows are the faults that the change mends; they were found on the signed-off
+releases, not by a review. The ids of this table are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``presetn`` falls a few tens of ps before the ``pclk`` edge at which a transfer's request rises. The synchronizer's asynchronously asserted output was the synchronous reset of every ``pclk`` flop and a term of every write-enable gate, so at that edge the request flop could rise while some configuration registers reset, others took the idle bus's ``apb_pwdata`` (a ``K`` outside 1 to 18 among them) and others kept their values. The core copied the mixture, and ``CTRL`` read ``CORE_VALID`` set and ``DIRTY`` clear.
+     - high
+     - The ``pclk`` logic takes its reset from a flop of a second synchronizer chain, so the assertion arrives on a ``pclk`` edge; only ``apb_pready`` keeps the asynchronous term. A request that rises at the first edge after the fall completes whole before the registers reset at the next edge.
+     - ``make reset-paths`` (456 untimed endpoints before the change, none after); bench run ``reset_apb`` for the outcomes of ``presetn`` alone
+   * - S2
+     - ``rst_n`` falls just before a ``clk`` edge. The skid buffers took a transfer and the FIFO its pop from ``map_tready`` and ``det_tvalid``, which carry the asynchronous port term, so the buffer count, pointers and port flops could disagree at that edge (229 untimed endpoints).
+     - medium
+     - The skid buffers and the FIFO take no term from the port reset; what they take while the port is closed is cleared by the logic reset that follows.
+     - ``make reset-paths``; bench runs ``reset_core`` and ``reset_in_flight``
+   * - S3
+     - The map port released two edges after ``rst_n`` rises, 32 edges before the logic; a skid buffer that shows ready when reset would take cells that the lane then loses.
+     - high
+     - Not a fault of the design: the ready flop resets to 0 and stays 0 while the logic is in reset, which the plan now states.
+     - bench run ``reset_core`` (``map_tready`` low through the core reset)
+   * - S4
+     - The two ``pclk`` chains can release on different edges when ``presetn`` rises in the recovery window of an edge, or when a pulse near the cells' minimum width sets one chain and not the other.
+     - medium
+     - ``apb_pready`` also needs the response flop, which stays reset until the register file leaves reset, so no access completes in between; the release then moves by one edge, as for any synchronizer. A pulse below the flops' minimum clear width is outside the interface. Not simulated, since the bench has no delays.
+     - reasoning only
+   * - S5
+     - A runt on ``rst_n`` clears the synchronizer's second stage right at an edge and the stretch register misses it, so the port closes for part of a cycle with no reset following while the skid buffer takes the cell.
+     - low
+     - Open. Only a pulse below the flops' minimum clear width can clear the second stage without the first, and a normal fall in the setup window is caught at the next edge. Not simulated.
+     - reasoning only
+   * - S6
+     - ``presetn`` falls in the second cycle of an ``APPLY`` write: the register file executes it at the first edge, and the master, which saw ``apb_pready`` low, completes it again after the reset.
+     - medium
+     - Not a fault: the apply made pending at the first edge starts no transfer before the reset at the next, so the write acts once, after the reset, as the interface specifies for an access held through a reset.
+     - reasoning only; the bench asserts ``presetn`` between accesses
+   * - S7
+     - The plan does not say what ``rst_n`` alone does to the configuration, and a reset just before the acknowledge gives two outcomes.
+     - medium
+     - Not changed by this work: the interface specification states both (section Resets, ``rst_n`` alone, and Configuration transfer), and the core side's reset timing is as before.
+     - bench runs ``reset_core`` and ``reset_in_flight``
+   * - S8
+     - ``flow/reset_paths.tcl`` passed when a handshake output lost its port gating, and it mixed the two domains' allowed endpoints and did not trace paths that bypass a synchronizer.
+     - medium
+     - The check traces every path from each pin, with each pin's own allowed endpoints, and fails when a handshake output or the logic's reset register is not reached.
+     - ``make reset-paths`` on the netlist before the change (fails on both pins) and ``make reset-paths-selftest``
+
 Release 1.2
 -----------
 

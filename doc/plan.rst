@@ -174,7 +174,15 @@ the free-running clock, so more than 90% of the flops are gated.
 write-enable gates.
 
 Insertion delay is at most 350 ps on both clocks, counting the gates. The
-far lane's flops and SRAM clock pins are budgeted at 320 ps, and the SRAM
+far lane's flops and SRAM clock pins are budgeted at 320 ps. Leaf clusters
+hold at most 30 flops within 30 um. With clusters of 40 within 45 um, the
+netlist with the registered reset left small clusters of scattered registers
+whose leaves hung 50 to 65 um from their branch, and the window schedule's
+registers were clocked 100 ps after the rankers that they feed: setup after
+the tree read -29.9 ps at SS, against +36.6 ps with the smaller clusters
+(run record "Reset assertion"). The tree step and global routing repair
+setup with a 60 ps margin, since their estimates read about 15 ps above the
+extracted slack. The SRAM
 clock pins are sinks of the lane trees: each is taken off its net while the
 tree is built, so that the builder does not give the macros a tree of their
 own, and then gets a copy of the buffer one level above the leaf buffer of
@@ -191,6 +199,65 @@ the reset synchronizers is swapped for a scan flop, and eight chains are
 stitched by location after global placement, chains 0 to 6 on ``clk`` and
 chain 7 on ``pclk``. No chain crosses a clock domain or ends on a
 synchronizer's first stage. The ``shift`` mode times both clocks at 10 ns.
+
+Resets
+------
+
+Both reset pins are asynchronous, and each goes to a synchronizer
+(``reset_sync``) of two flops with an asynchronous clear in its own domain,
+which releases two edges after the pin rises. Its cleared second stage is the
+port term: it forces ``map_tready``, ``det_tvalid`` and ``apb_pready`` low as
+soon as the pin falls, before the next edge, so no port accepts a transfer
+while the logic behind it is in reset. The flops that drive those outputs
+(the skid buffers' ready, the FIFO's head valid and the register file's
+response) reset with the logic, so each port stays closed until its logic
+leaves reset. Apart from the ``clk`` stretch register, which registers it,
+nothing else takes the port term, because its assertion is launched by the
+pin and no timing check covers it.
+
+The logic takes its reset from a flop without a clear, so the assertion
+reaches every data input and clock-gate enable on an edge of its own clock
+and is timed like any other path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Register
+     - Logic in reset
+   * - ``clk``
+     - the stretch register of ``core_reset``, which samples the port term
+       and holds the reset 32 cycles past the synchronizer
+     - from the second edge after ``rst_n`` falls (the third when the fall
+       lands in the setup window of the first) to the 34th edge after it
+       rises
+   * - ``pclk``
+     - the second stage of a second chain in ``reset_sync``, whose first
+       stage presets (so that synthesis keeps the two chains apart)
+     - from the second edge after ``presetn`` falls (or the third, as on
+       ``clk``) to the second edge after it rises, with the port term
+
+The skid buffers count a transfer, and the FIFO its pop, from their own flops
+and the ready input, never from the port term. A cell or record that they
+take while the port is already closed is cleared by the reset one or two
+cycles later, which the interface allows, since the records in flight are
+lost. The two ``pclk`` chains can release one edge apart when ``presetn``
+rises in the recovery window of an edge, and ``apb_pready`` stays low in
+between, because the response flop is held in reset until the register file
+leaves it. On the
+``pclk`` side, a transfer whose request rises at the first edge after
+``presetn`` falls completes: the core copies the registers within four
+``clk`` periods of that edge (one for the bounded crossing and three through
+the synchronizer), before the register file resets at the next ``pclk`` edge,
+5 ns later. After ``presetn`` alone the core therefore keeps its previous
+configuration or takes, whole, the one being transferred.
+
+``flow/reset_paths.tcl`` holds the netlist to this. With the clear and preset
+arcs enabled, it traces every path from each reset pin, and fails when one
+ends anywhere but at a flop of that pin's reset module or a handshake output
+of its domain, or when a handshake output or the logic's reset register is
+not reached. It runs on the synthesized netlist of both releases in
+CI and on the final databases in ``make signoff``.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -36,6 +36,7 @@
+@@ -37,6 +37,7 @@
    localparam logic [9:0] K_WORD = 10'h002;
    localparam logic [9:0] MASK_WORD = 10'h008;
    localparam logic [9:0] LANES_WORD = 10'h010;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    localparam logic [9:0] LANE_STATUS_WORD = 10'h040;
  
    // decode
-@@ -45,6 +46,7 @@
+@@ -46,6 +47,7 @@
    logic [SETTINGS-1:0]   is_setting;
    logic [MASK_WORDS-1:0] is_mask;
    logic                  is_lanes;
@@ -17,7 +17,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    logic                  is_lane_status;
    logic [1:0]            status_lane;
    logic [1:0]            status_field;
-@@ -53,6 +55,7 @@
+@@ -54,6 +56,7 @@
    assign is_ctrl = word == CTRL_WORD;
    assign is_status = word == STATUS_WORD;
    assign is_lanes = word == LANES_WORD;
@@ -25,7 +25,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    assign status_lane = word[3:2];
    assign status_field = word[1:0];
    assign is_lane_status = word[9:4] == LANE_STATUS_WORD[9:4] && 32'(status_lane) < LANES && status_field != 2'd3;
-@@ -71,7 +74,7 @@
+@@ -72,7 +75,7 @@
    logic bad_k;
    logic error;
  
@@ -34,7 +34,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    assign read_only = is_lanes || is_lane_status;
    assign bad_k = is_setting[0] && (apb_pwdata[4:0] == 5'd0 || apb_pwdata[4:0] > 5'd18);
    assign error = !(is_ctrl || is_status || is_config || read_only) || (apb_pwrite && (read_only || bad_k));
-@@ -160,6 +163,25 @@
+@@ -161,6 +164,25 @@
      end
    end
  
@@ -60,7 +60,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    // doppler mask, one gate per word
    wire [32*MASK_WORDS-1:0] doppler_mask;
  
-@@ -185,7 +207,7 @@
+@@ -186,7 +208,7 @@
      assign doppler_mask[32*index +: 32] = mask_word;
    end
  
@@ -69,7 +69,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    // framing errors, set wins over clear
    logic [LANES-1:0] frame_error;
-@@ -238,6 +260,9 @@
+@@ -239,6 +261,9 @@
      if (is_lanes) begin
        read_word[2:0] = 3'(LANES);
      end

@@ -166,10 +166,12 @@ floor-checks: $(FLOOR_BUILD)/6_final.odb $(FLOOR_SRC)/design.json
 	@grep -E '^floor added .* (SDF|DFF|ICG)' $(FLOOR_LOGS)/7_1_patch.log | awk '{ print $$3 }' > $(FLOOR_ADDED_SINKS)
 	@status=0; \
 	CLOCK_ADDED=$(FLOOR_ADDED_SINKS) \
-	$(MAKE) --no-print-directory -k scan-shift x-check power-ratios check_clock $(FLOOR_CHECK_DIRS) \
+	$(MAKE) --no-print-directory -k scan-shift x-check power-ratios check_clock reset-window reset-paths $(FLOOR_CHECK_DIRS) \
 	  GATESIM_DB=$(FLOOR_BUILD)/6_final.odb SCAN_CHAINS=$(FLOOR_REPORTS)/scan_chains.txt \
 	  POWER_DB=$(FLOOR_BUILD)/6_final.odb POWER_SPEF=$(FLOOR_BUILD)/6_final.spef POWER_BENCH="$(FLOOR_BENCH)" \
-	  CLOCK_DB=$(FLOOR_BUILD)/6_final.odb CLOCK_SPEF=$(FLOOR_BUILD)/6_final.spef ROUTE_LOGS=$(FLOOR_LOGS) || status=1; \
+	  CLOCK_DB=$(FLOOR_BUILD)/6_final.odb CLOCK_SPEF=$(FLOOR_BUILD)/6_final.spef ROUTE_LOGS=$(FLOOR_LOGS) \
+	  RESET_DB=$(FLOOR_BUILD)/6_final.odb RESET_SPEF=$(FLOOR_BUILD)/6_final.spef RESET_LOGS=$(FLOOR_LOGS) \
+	  RESET_PATHS_ODB=$(FLOOR_BUILD)/6_final.odb RESET_PATHS_LOG=$(FLOOR_LOGS)/reset_paths_final.log || status=1; \
 	INPUT_DB=$(FLOOR_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl || status=1; \
 	INPUT_DB=$(FLOOR_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \
 	exit $$status

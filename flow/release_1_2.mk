@@ -62,8 +62,9 @@ r12-views-commit: r12-views
 # the project's own checks on the final database, each failing on a missed target
 r12-checks: r12-final floor-src
 	@status=0; \
-	$(R12_CLOCK_LIMITS) $(R12_POWER_LIMITS) $(R12_MAKE) -k scan-shift x-check power-ratios check_clock \
-	  GATESIM_DB=$(R12_BUILD)/6_final.odb POWER_DB=$(R12_BUILD)/6_final.odb || status=1; \
+	$(R12_CLOCK_LIMITS) $(R12_POWER_LIMITS) $(R12_MAKE) -k scan-shift x-check power-ratios check_clock reset-window reset-paths \
+	  GATESIM_DB=$(R12_BUILD)/6_final.odb POWER_DB=$(R12_BUILD)/6_final.odb RESET_PATHS_ODB=$(R12_BUILD)/6_final.odb \
+	  RESET_PATHS_LOG=$(R12_BUILD)/logs/reset_paths_final.log || status=1; \
 	INPUT_DB=$(R12_BUILD)/6_final.odb RELEASE_SETTINGS=$(R12_SETTINGS) \
 	  openroad -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl || status=1; \
 	INPUT_DB=$(R12_BUILD)/6_final.odb openroad -exit -no_init -threads $(THREADS) flow/check_cells.tcl || status=1; \

@@ -104,12 +104,17 @@ report_checks -fall_from [get_ports rst_n] -through $clear_pins -to [get_ports {
 report_checks -fall_from [get_ports rst_n] -through $clear_pins -to [get_ports {map_tready[*] det_tvalid}] \
   -unconstrained -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 1
 
-# each handshake output, its gate and the flops that take the transfer
-puts [format "%-8s %-14s %17s %17s %17s %17s" corner port "rst_n to port" "rst_n to flops" "clk at flops" "clk at port flop"]
+# each handshake output, its gate and the flop that it passes to the port
+# With the master clocked at the port flops, as the port budgets assume, a
+# fall of rst_n later than the window's opening before an edge at the clk pin
+# reaches the port after the master has taken the transfer at that edge.
+set limit [expr {[info exists ::env(RESET_WINDOW_LIMIT)] ? $::env(RESET_WINDOW_LIMIT) : ""}]
+puts [format "%-8s %-14s %17s %17s %8s" corner port "rst_n to port" "clk at port flop" window]
 set ports [get_ports {map_tready[*] det_tvalid}]
 if {[llength $ports] == 0} {
   fail "no handshake output found"
 }
+set widest {}
 foreach port $ports {
   set name [get_full_name $port]
 
@@ -120,18 +125,6 @@ foreach port $ports {
   if {$port_range eq ""} {
     fail "no path from rst_n through the synchronizer clear to $name"
   }
-
-  # flops that take the transfer from the gated output
-  set flop_pins {}
-  foreach path_end [find_timing_paths -fall_from [get_ports rst_n] -through $clear_pins -through $gate_out \
-                      -to [all_registers -data_pins] -unconstrained -group_path_count 5000 -endpoint_path_count 1] {
-    lappend flop_pins [get_property $path_end endpoint]
-  }
-  if {[llength $flop_pins] == 0} {
-    fail "the gate [get_full_name $gate_out] before $name reaches no flop"
-  }
-  set flop_range [fall_range $clear_pins $gate_out $flop_pins]
-  set flop_clocks [register_clocks [get_cells -of_objects $flop_pins]]
 
   # flop whose output the gate passes to the port, the synchronizer aside
   set port_flop_clocks {}
@@ -146,12 +139,19 @@ foreach port $ports {
     }
     lappend port_flop_clocks {*}[register_clocks $cell]
   }
-  if {[llength $flop_clocks] == 0 || [llength $port_flop_clocks] == 0} {
-    fail "no clock pin found at the flops of $name"
+  if {[llength $port_flop_clocks] == 0} {
+    fail "no clock pin found at the port flop of $name"
   }
-  set flop_clock_range [clock_range $flop_clocks]
   set port_clock_range [clock_range $port_flop_clocks]
-  puts [format "%-8s %-14s %7.1f to %6.1f %7.1f to %6.1f %7.1f to %6.1f %7.1f to %6.1f" $corner $name \
-    {*}$port_range {*}$flop_range {*}$flop_clock_range {*}$port_clock_range]
+  set window [expr {[lindex $port_range 1] - [lindex $port_clock_range 0]}]
+  lappend widest $window
+  puts [format "%-8s %-14s %7.1f to %6.1f %7.1f to %6.1f %8.1f" $corner $name \
+    {*}$port_range {*}$port_clock_range $window]
 }
-puts "reset_window $corner: done"
+set widest [tcl::mathfunc::max {*}$widest]
+if {$limit ne "" && $widest > $limit} {
+  puts [format "reset_window %s: FAIL, the window opens %.1f ps before the edge, over %s ps" $corner $widest $limit]
+  exit 1
+}
+puts [format "reset_window %s: the window opens %.1f ps before the edge%s" $corner $widest \
+  [expr {$limit eq "" ? ", no limit given" : ", within $limit ps"}]]

@@ -112,16 +112,42 @@ check_clock: $(CLOCK_DB)
 	  grep -E '^(ok|MISS|     |parasitics|check_clock)' $(ROUTE_LOGS)/check_clock_$$corner.log; \
 	done; exit $$status
 
-# rst_n through the core reset synchronizer's clear to the handshake ports, at both corners
-# The database is not a prerequisite, so that a copy taken from another run is never rebuilt.
+# rst_n through the core reset synchronizer's clear to the handshake ports, at
+# both corners, against the window that the interface specification gives
+# (section Resets). The database is not a prerequisite, so that a copy taken
+# from another run is never rebuilt.
 RESET_DB ?= $(BUILD)/6_final.odb
 RESET_SPEF ?= $(BUILD)/6_final.spef
+RESET_LOGS ?= $(ROUTE_LOGS)
+RESET_WINDOW_LIMITS := ss 100 ff 40
 .PHONY: reset-window
 reset-window:
-	@mkdir -p $(ROUTE_LOGS)
-	@for corner in ss ff; do \
-	  RESET_CORNER=$$corner INPUT_DB=$(RESET_DB) SPEF=$(RESET_SPEF) SDC=$(ROUTE_SDC) \
-	    $(ROUTE_OPENROAD) flow/reset_window.tcl > $(ROUTE_LOGS)/reset_window_$$corner.log 2>&1 \
-	    || { tail -n 30 $(ROUTE_LOGS)/reset_window_$$corner.log; exit 1; }; \
-	  sed -n '/^corner/,/^reset_window/p' $(ROUTE_LOGS)/reset_window_$$corner.log; \
-	done
+	@mkdir -p $(RESET_LOGS)
+	@status=0; set -- $(RESET_WINDOW_LIMITS); \
+	while [ $$# -gt 0 ]; do \
+	  corner=$$1; limit=$$2; shift 2; \
+	  RESET_CORNER=$$corner RESET_WINDOW_LIMIT=$$limit INPUT_DB=$(RESET_DB) SPEF=$(RESET_SPEF) SDC=$(ROUTE_SDC) \
+	    $(ROUTE_OPENROAD) flow/reset_window.tcl > $(RESET_LOGS)/reset_window_$$corner.log 2>&1 \
+	    || { status=1; tail -n 5 $(RESET_LOGS)/reset_window_$$corner.log; }; \
+	  sed -n '/^corner/,/^reset_window/p' $(RESET_LOGS)/reset_window_$$corner.log; \
+	done; exit $$status
+
+# reset assertion: every path from a reset pin through a synchronizer's clear
+# or preset arc ends at a reset module's flop or a handshake output. On the
+# synthesized netlist by default, or on a database with RESET_PATHS_ODB.
+RESET_PATHS_NETLIST ?= $(BUILD)/1_synth.v
+RESET_PATHS_ODB ?=
+RESET_PATHS_LOG ?= $(ROUTE_LOGS)/reset_paths.log
+.PHONY: reset-paths reset-paths-selftest
+reset-paths:
+	@mkdir -p $(dir $(RESET_PATHS_LOG))
+	@RESET_NETLIST=$(RESET_PATHS_NETLIST) RESET_ODB=$(RESET_PATHS_ODB) \
+	  $(ROUTE_OPENROAD) flow/reset_paths.tcl > $(RESET_PATHS_LOG) 2>&1; status=$$?; \
+	grep -E '^(reset_paths|  untimed|  \.\.\.|RESET-PATHS)' $(RESET_PATHS_LOG); \
+	grep -q '^RESET-PATHS PASS' $(RESET_PATHS_LOG) || status=1; \
+	exit $$status
+
+# the check on a netlist whose configuration request takes the port reset
+reset-paths-selftest: | $(SYNTH_LIBS)
+	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) LANES=$(LANES) THREADS=$(THREADS) \
+	  tests/reset_paths/run_selftest.sh build/reset_paths_selftest

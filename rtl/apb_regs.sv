@@ -3,6 +3,7 @@ module apb_regs #(
 ) (
   input  logic                                  pclk,
   input  logic                                  rst,
+  input  logic                                  port_rst,
   input  logic                                  scan_en,
 
   input  logic [11:0]                           apb_paddr,
@@ -267,8 +268,8 @@ module apb_regs #(
     end
   end
 
-  // The reset asserts with presetn, so a response is withdrawn before the
-  // next edge and never completes an access during the reset.
-  assign apb_pready = response_ready && !rst;
+  // The port reset asserts with presetn, so a response is withdrawn before
+  // the next edge and never completes an access during the reset.
+  assign apb_pready = response_ready && !port_rst;
 
 endmodule

@@ -12,7 +12,8 @@ module core_reset (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst(synced_rst)
+    .rst(synced_rst),
+    .port_rst(port_rst)
   );
 
   // stretch
@@ -33,12 +34,9 @@ module core_reset (
     end
   end
 
-  assign rst = test_mode ? !rst_n : stretched_rst;
-
-  // port handshakes
   // The ports take the synchronizer's reset, which asserts with the pin, so
   // map_tready and det_tvalid fall before the first edge of the reset. The
-  // stretched reset reaches the logic one edge later.
-  assign port_rst = synced_rst;
+  // stretch registers the assertion, and the logic resets one edge later.
+  assign rst = test_mode ? !rst_n : stretched_rst;
 
 endmodule

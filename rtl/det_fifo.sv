@@ -93,7 +93,10 @@ module det_fifo (
   logic        held_after;
   logic        room_after;
 
-  assign pop = det_tvalid && det_tready;
+  // The port reset is not timed against clk, so the pop takes no term from
+  // it. A record popped while the port is closed is lost with the reset that
+  // follows.
+  assign pop = head_valid && det_tready;
   assign move = data_held && !(next_valid && !pop);
   assign held_after = read_pending || (data_held && !move);
   assign room_after = !((next_valid && !pop) || (move && ((head_valid && !pop) || next_valid)));

@@ -28,7 +28,10 @@ module map_skid (
   logic             port_ready;
   logic             transfer;
 
-  assign transfer = map_tvalid & map_tready;
+  // The port reset closes the port at once but is not timed against clk, so
+  // the buffer takes no term from it. What the buffer takes while the port is
+  // closed is cleared by the logic reset, which follows within three edges.
+  assign transfer = map_tvalid & port_ready;
   assign first_transfer = transfer & port_first;
 
   // buffer

@@ -37,6 +37,7 @@ module saluda_cfar #(
   logic rst;
   logic port_rst;
   logic apb_rst;
+  logic apb_port_rst;
 
   core_reset u_core_reset (
     .clk(clk),
@@ -46,11 +47,12 @@ module saluda_cfar #(
     .port_rst(port_rst)
   );
 
-  reset_sync u_apb_reset (
+  reset_sync #(.REGISTERED(1'b1)) u_apb_reset (
     .clk(pclk),
     .rst_n(presetn),
     .test_mode(test_mode),
-    .rst(apb_rst)
+    .rst(apb_rst),
+    .port_rst(apb_port_rst)
   );
 
   // register file
@@ -68,6 +70,7 @@ module saluda_cfar #(
   apb_regs #(.LANES(LANES)) u_apb_regs (
     .pclk(pclk),
     .rst(apb_rst),
+    .port_rst(apb_port_rst),
     .scan_en(scan_en),
     .apb_paddr(apb_paddr),
     .apb_psel(apb_psel),
