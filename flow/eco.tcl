@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings/eco.tcl
+source [file dirname [info script]]/eco_route.tcl
 if {[info exists ::env(RELEASE_ROUTE_SETTINGS)] && $::env(RELEASE_ROUTE_SETTINGS) ne ""} {
   source $::env(RELEASE_ROUTE_SETTINGS)
 }
@@ -176,11 +177,11 @@ global_route -end_incremental -congestion_report_file $report_dir/[file tail $ou
 
 # route
 set_thread_count $route_thread_count
-detailed_route \
+eco_detailed_route $block $report_dir/[file tail $output]_route.log [list \
   -output_drc $report_dir/[file tail $output]_drc.rpt \
   -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 5 \
-  -verbose 1
+  -verbose 1]
 set_thread_count $thread_count
 
 set route_violations 0

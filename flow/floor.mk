@@ -91,21 +91,21 @@ $(FLOOR_BUILD)/7_3_route.odb: $(STAMPS)/floor_route.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	START_DB=$(BUILD)/6_final.odb INPUT_DB=$(FLOOR_BUILD)/7_2_place.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) \
 	  $(if $(FLOOR_GUARD_USED),FLOOR_GUARD=$(FLOOR_GUARD_USED)) \
-	  REPORT_DIR=$(FLOOR_REPORTS) $(ROUTE_OPENROAD) flow/floor_route.tcl > $(FLOOR_LOGS)/7_3_route.log 2>&1 \
+	  REPORT_DIR=$(FLOOR_REPORTS) flow/eco_attempts.sh $(FLOOR_LOGS)/7_3_route.log $(ROUTE_OPENROAD) flow/floor_route.tcl \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_3_route.log; exit 1; }
 	@grep -E '^floor (touched|repair_design|room|wires|route|rule|guard)' $(FLOOR_LOGS)/7_3_route.log
 
 $(FLOOR_BUILD)/7_4_hold.odb: $(STAMPS)/floor_hold1.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	INPUT_DB=$(FLOOR_BUILD)/7_3_route.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
-	  $(ROUTE_OPENROAD) flow/floor_hold.tcl > $(FLOOR_LOGS)/7_4_hold.log 2>&1 \
+	  flow/eco_attempts.sh $(FLOOR_LOGS)/7_4_hold.log $(ROUTE_OPENROAD) flow/floor_hold.tcl \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_4_hold.log; exit 1; }
 	@grep -E '^floor (hold|room|wires|route)' $(FLOOR_LOGS)/7_4_hold.log
 
 $(FLOOR_BUILD)/7_5_hold.odb: $(STAMPS)/floor_hold2.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	INPUT_DB=$(FLOOR_BUILD)/7_4_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
-	  $(ROUTE_OPENROAD) flow/floor_hold.tcl > $(FLOOR_LOGS)/7_5_hold.log 2>&1 \
+	  flow/eco_attempts.sh $(FLOOR_LOGS)/7_5_hold.log $(ROUTE_OPENROAD) flow/floor_hold.tcl \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_5_hold.log; exit 1; }
 	@grep -E '^floor (hold|room|wires|route)' $(FLOOR_LOGS)/7_5_hold.log
 
@@ -113,7 +113,7 @@ $(FLOOR_BUILD)/7_5_hold.odb: $(STAMPS)/floor_hold2.md5
 $(FLOOR_BUILD)/7_6_delay.odb: $(STAMPS)/floor_delay.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	INPUT_DB=$(FLOOR_BUILD)/7_5_hold.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
-	  $(ROUTE_OPENROAD) flow/floor_delay.tcl > $(FLOOR_LOGS)/7_6_delay.log 2>&1 \
+	  flow/eco_attempts.sh $(FLOOR_LOGS)/7_6_delay.log $(ROUTE_OPENROAD) flow/floor_delay.tcl \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_6_delay.log; exit 1; }
 	@grep -E '^floor (delay|room|wires|route)' $(FLOOR_LOGS)/7_6_delay.log
 
@@ -122,7 +122,7 @@ $(FLOOR_BUILD)/7_6_delay.odb: $(STAMPS)/floor_delay.md5
 $(FLOOR_BUILD)/7_7_delay.odb: $(STAMPS)/floor_delay2.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	INPUT_DB=$(FLOOR_BUILD)/7_6_delay.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) SHIFT_SDC=$(FLOOR_SHIFT_SDC) REPORT_DIR=$(FLOOR_REPORTS) \
-	  $(ROUTE_OPENROAD) flow/floor_delay.tcl > $(FLOOR_LOGS)/7_7_delay.log 2>&1 \
+	  flow/eco_attempts.sh $(FLOOR_LOGS)/7_7_delay.log $(ROUTE_OPENROAD) flow/floor_delay.tcl \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_7_delay.log; exit 1; }
 	@grep -E '^floor (delay|room|wires|route)' $(FLOOR_LOGS)/7_7_delay.log
 
@@ -131,7 +131,7 @@ $(FLOOR_BUILD)/7_7_delay.odb: $(STAMPS)/floor_delay2.md5
 $(FLOOR_BUILD)/7_8_open.odb: $(STAMPS)/floor_open.md5
 	@mkdir -p $(FLOOR_LOGS) $(FLOOR_REPORTS)
 	INPUT_DB=$(FLOOR_BUILD)/7_7_delay.odb OUTPUT_DB=$@ REPORT_DIR=$(FLOOR_REPORTS) \
-	  $(ROUTE_OPENROAD) flow/floor_open.tcl > $(FLOOR_LOGS)/7_8_open.log 2>&1 \
+	  flow/eco_attempts.sh $(FLOOR_LOGS)/7_8_open.log $(ROUTE_OPENROAD) flow/floor_open.tcl \
 	  || { rm -f $@; tail -n 30 $(FLOOR_LOGS)/7_8_open.log; exit 1; }
 	@grep -E '^floor (open|route|guard)' $(FLOOR_LOGS)/7_8_open.log | grep -v 'made again'
 

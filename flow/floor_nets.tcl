@@ -1,3 +1,5 @@
+source [file dirname [info script]]/eco_route.tcl
+
 # Nets and routing shared by the release 1.1 ECO steps.
 #
 # The incremental global router routes only the nets that are made or
@@ -86,11 +88,11 @@ proc floor_open_nets {block} {
 proc floor_detailed_route {block report_dir output} {
   global route_thread_count thread_count route_end_iteration
   set_thread_count $route_thread_count
-  detailed_route \
+  eco_detailed_route $block $report_dir/[file tail $output]_route.log [list \
     -output_drc $report_dir/[file tail $output]_drc.rpt \
     -droute_end_iter $route_end_iteration \
     -drc_report_iter_step 5 \
-    -verbose 1
+    -verbose 1]
   set_thread_count $thread_count
 
   set route_violations 0

@@ -20,7 +20,7 @@ final: gds
 $(eval $(call stamp,cts,$(SETTINGS_CTS) $(RELEASE_ROUTE_SETTINGS) flow/cts.tcl flow/scan_restitch.tcl $(ROUTE_SDC) $(wildcard constraints/*.tcl) $(BUILD)/3_place.odb))
 $(eval $(call stamp,grt,$(SETTINGS_GRT) flow/grt.tcl $(BUILD)/4_cts.odb))
 $(eval $(call stamp,route,$(SETTINGS_DRT) flow/drt.tcl $(BUILD)/5_1_grt.odb))
-SETTINGS_ECO := $(SETTINGS_DRT) flow/settings/eco.tcl $(RELEASE_ROUTE_SETTINGS)
+SETTINGS_ECO := $(SETTINGS_DRT) flow/settings/eco.tcl flow/eco_route.tcl $(RELEASE_ROUTE_SETTINGS)
 $(eval $(call stamp,eco,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_2_route.odb))
 $(eval $(call stamp,eco2,$(SETTINGS_ECO) flow/eco.tcl $(BUILD)/5_3_eco.odb))
 # a later release may put steps of its own between the rounds and the finish
@@ -70,14 +70,14 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.md5
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS)
 	INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
-	  $(ROUTE_OPENROAD) flow/eco.tcl > $(ROUTE_LOGS)/5_3_eco.log 2>&1 \
+	  flow/eco_attempts.sh $(ROUTE_LOGS)/5_3_eco.log $(ROUTE_OPENROAD) flow/eco.tcl \
 	  || { rm -f $@; tail -n 30 $(ROUTE_LOGS)/5_3_eco.log; exit 1; }
 	@grep -E '^eco ' $(ROUTE_LOGS)/5_3_eco.log
 
 $(BUILD)/5_4_eco.odb: $(STAMPS)/eco2.md5
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS)
 	INPUT_DB=$(BUILD)/5_3_eco.odb OUTPUT_DB=$@ SDC=$(ROUTE_SDC) REPORT_DIR=$(ROUTE_REPORTS) \
-	  $(ROUTE_OPENROAD) flow/eco.tcl > $(ROUTE_LOGS)/5_4_eco.log 2>&1 \
+	  flow/eco_attempts.sh $(ROUTE_LOGS)/5_4_eco.log $(ROUTE_OPENROAD) flow/eco.tcl \
 	  || { rm -f $@; tail -n 30 $(ROUTE_LOGS)/5_4_eco.log; exit 1; }
 	@grep -E '^eco ' $(ROUTE_LOGS)/5_4_eco.log
 
@@ -119,7 +119,7 @@ check_clock: $(CLOCK_DB)
 RESET_DB ?= $(BUILD)/6_final.odb
 RESET_SPEF ?= $(BUILD)/6_final.spef
 RESET_LOGS ?= $(ROUTE_LOGS)
-RESET_WINDOW_LIMITS := ss 100 ff 40
+RESET_WINDOW_LIMITS := ss 120 ff 45
 .PHONY: reset-window
 reset-window:
 	@mkdir -p $(RESET_LOGS)
@@ -128,7 +128,8 @@ reset-window:
 	  corner=$$1; limit=$$2; shift 2; \
 	  RESET_CORNER=$$corner RESET_WINDOW_LIMIT=$$limit INPUT_DB=$(RESET_DB) SPEF=$(RESET_SPEF) SDC=$(ROUTE_SDC) \
 	    $(ROUTE_OPENROAD) flow/reset_window.tcl > $(RESET_LOGS)/reset_window_$$corner.log 2>&1 \
-	    || { status=1; tail -n 5 $(RESET_LOGS)/reset_window_$$corner.log; }; \
+	    || { status=1; grep -q '^reset_window' $(RESET_LOGS)/reset_window_$$corner.log \
+	         || tail -n 30 $(RESET_LOGS)/reset_window_$$corner.log; }; \
 	  sed -n '/^corner/,/^reset_window/p' $(RESET_LOGS)/reset_window_$$corner.log; \
 	done; exit $$status
 

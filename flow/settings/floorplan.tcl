@@ -1,5 +1,8 @@
 set core_utilization 0.54
 set height_to_width 1.6
+# The outline is frozen: the first synthesis gave this core at 54% and 1.6:1,
+# and a later netlist of another size keeps it, with its pins, macros and grid.
+set core_size {114.804 183.6}
 set die_margin 1.62
 set line_buffer_master fakeram_256x64
 set line_buffer_orient MY
