@@ -167,8 +167,8 @@ this version.
    * - Q5
      - ``rst_n`` falling within the delay from the pin through the synchronizer's clear and one gate before an edge lets the transfer at that edge complete in the master's view, while the block drops it.
      - low
-     - The specification states the window. On the final layout the delay from ``rst_n`` to ``map_tready`` and ``det_tvalid`` is 229 to 362 ps at SS and 124 to 202 ps at FF. With the port flops clocked 264 to 311 ps (SS) and 169 to 202 ps (FF) after the ``clk`` pin, the window opens at most 98 ps (SS) and 33 ps (FF) before the edge at the pin.
-     - ``make reset-window`` on the final database of the clean sign-off run with its extracted parasitics, SS and FF
+     - The specification bounds the window (at most 120 ps at SS and 45 ps at FF before the edge at the pin), and the integration notes give each release's figures (117.2 and 39.5 ps on release 1.0.1).
+     - ``make reset-window`` in ``make signoff`` on every release's final database, with its extracted parasitics, SS and FF; run record "Reset assertion"
    * - Q6
      - A reset edge inside the setup window of a status load could load a mixture of old and new counts.
      - low

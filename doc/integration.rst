@@ -104,12 +104,37 @@ synchronously inside the block, so the top needs no reset synchronizer. The
 ``clk`` domain leaves reset 34 ``clk`` cycles after ``rst_n`` rises, and the
 register file two ``pclk`` edges after ``presetn`` rises. A reset that falls
 close to a ``clk`` edge can let the master see a transfer complete that the
-block drops. On the final layout the delay from ``rst_n`` to ``map_tready``
-and ``det_tvalid`` is 229 to 362 ps at SS and 124 to 202 ps at FF (``make
-reset-window``), so the window opens at most 98 ps (SS) and 33 ps (FF) before
-the edge at the ``clk`` pin. The order in which the two resets are released
-decides what a configuration write held open through both resets does. The
-interface specification gives both outcomes.
+block drops. ``make reset-window`` measures the delay from ``rst_n`` to
+``map_tready`` and ``det_tvalid`` on a final database with its extracted
+parasitics, and the clock arrival at the flops that drive those ports, and
+``make signoff`` fails when the window opens more than 120 ps (SS) or 45 ps
+(FF) before the edge at the ``clk`` pin. The figures of each release's final
+database (run record "Reset assertion"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Corner
+     - ``rst_n`` to port (ps)
+     - ``clk`` at port flops (ps)
+     - Window opens before the edge (ps)
+   * - 1.0.1
+     - SS
+     - 280.4 to 380.6
+     - 263.4 to 315.9
+     - 117.2 (``det_tvalid``)
+   * - 1.0.1
+     - FF
+     - 154.7 to 210.8
+     - 170.0 to 204.7
+     - 39.5 (``det_tvalid``)
+
+Release 1.1.1 has no figures yet, since its build is open.
+
+The order in which the two resets are released decides what a
+configuration write held open through both resets does. The interface
+specification gives both outcomes.
 
 Supplies
 --------

@@ -8,7 +8,8 @@ on ``pclk`` holds the detector settings and the lane status. ``LANES`` is 2 in
 the delivered block. This document specifies what is seen at the ports and
 registers, completely enough to write a testbench from it. It covers release
 1.0 and release 1.1, which differ only in the threshold floor of release 1.1
-(see `Threshold floor`_).
+(see `Threshold floor`_), in their builds with the registered resets
+(releases 1.0.1 and 1.1.1).
 
 Clocks and resets
 -----------------
@@ -523,14 +524,11 @@ Resets
        after the reset has asserted. The fall follows ``rst_n`` after the
        delay of the synchronizer's clear and one gate, so a reset that falls
        within that delay of an edge can still let the transfer at that edge
-       complete on the master's side while the block drops it. On the final
-       layout (``make reset-window``, extracted) that delay is 229 to 362 ps
-       at the slow corner and 124 to 202 ps at the fast corner, and the port
-       flops take the clock 264 to 311 ps and 169 to 202 ps after the
-       ``clk`` pin. With the master clocked at the port flops, as the port
-       budgets assume, the window opens at most 98 ps (slow) and 33 ps
-       (fast) before the edge at the ``clk`` pin. The records
-       in flight are lost. After
+       complete on the master's side while the block drops it. With the
+       master clocked at the port flops, as the port budgets assume, the
+       window opens at most 120 ps (slow corner) and 45 ps (fast corner)
+       before the edge at the ``clk`` pin. The integration notes give each
+       release's figures. The records in flight are lost. After
        the reset the core has no valid configuration, so ``map_tready`` stays
        low until a transfer has delivered one. The next cell accepted is cell 0 of a map.
      - Registers keep their values. ``CORE_RESET`` reads 1 while the core is

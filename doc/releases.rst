@@ -15,13 +15,19 @@ come with a clone of the branch.
      - State
    * - 1.0
      - d76b126
-     - signed off
+     - signed off; its reset assertion is untimed (replaced by 1.0.1)
    * - 1.1
      - 77a87b2, with the flow and databases of 3e7b079
-     - signed off
+     - signed off; its reset assertion is untimed (replaced by 1.1.1)
+   * - 1.0.1
+     - RTL of 81f8173, flow of 4168962
+     - built, not signed off (``drc``: 2 M6.W.3 markers)
+   * - 1.1.1
+     - RTL of 81f8173, flow of 4168962
+     - ECO build not finished and not signed off
    * - 1.2
      - first build from the flow of 5da9f4b
-     - in progress, not signed off
+     - deferred, not signed off
 
 Release 1.0
 -----------
@@ -359,6 +365,39 @@ Open
   on the copy (verification document, section Release 1.1 bench).
 - The copy's bench runs take 50 s together, above the 40 s at which sign-off
   notes that gate-level simulation and mutants slow down.
+
+Releases 1.0.1 and 1.1.1: registered resets
+-------------------------------------------
+
+Releases 1.0 and 1.1 reset their logic from each synchronizer's
+asynchronously asserted output. In the ``pclk`` domain a ``presetn`` that
+fell just before the edge at which a configuration transfer's request rose
+could make the core copy a configuration that software never wrote, and on
+``clk`` the skid buffers and the FIFO took a transfer and a pop from the
+port handshakes, which carry the same kind of term. Releases 1.0.1 and 1.1.1
+are the same functions with the assertion registered in both domains (plan,
+section Resets; design review, table Reset assertion), laid out again by
+release 1.0's flow and release 1.1's ECO at the frozen outline. Their LEF
+is release 1.0's. ``make reset-paths`` fails on the RTL of releases 1.0 and
+1.1 (229 and 456 untimed endpoints) and passes on both new netlists and on
+release 1.0.1's final database.
+
+Release 1.0.1's build (run record "Reset assertion") met every target of
+the specification that the project checks measure: setup +84.6 ps and hold
++2.0 ps in sign-off, ``clk`` insertion 235.2 to 333.3 ps and ``pclk`` 151.6
+to 201.0 ps at SS, full-load cell power 21.54 mW with partial and idle at
+39.7% and 9.6%, SLVT 0%, 97.8% of flops gated, eight scan chains, four-state
+clean, and a reset window of 117.2 ps (SS) and 39.5 ps (FF) against the
+bound of 120 and 45 ps. Sign-off passed 28 checks and failed ``drc`` on two
+M6.W.3 markers on a clock trunk net that release 1.0's ECO round routed
+again under the trunk rule's double M6 width. Release 1.1's ECO steps give
+such nets a rule with M6 at the minimum width (design review E21), and
+release 1.0's rounds need the same before release 1.0.1 can sign off.
+
+Release 1.1.1's ECO build was still running when these documents were
+written, so its sign-off, project checks and reset window are open. Open
+too: the fix above and a clean ``make signoff RELEASE=1`` of both releases,
+after which the README names the commit of the signed-off databases.
 
 Release 1.2: scan and clock-tree recovery
 -----------------------------------------

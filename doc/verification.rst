@@ -140,6 +140,25 @@ simulation shifts each of the eight chains through its length, and the
 four-state simulation finds every control output known after reset, with
 ``scan_out`` low.
 
+Reset paths
+-----------
+
+A zero-delay simulation applies a reset to every flop at once, so no bench
+run can show a reset whose assertion reaches flops at untimed moments.
+``make reset-paths`` checks the netlist for that instead: with OpenSTA's
+clear and preset arcs enabled it lists every endpoint that a path from
+``rst_n`` or ``presetn`` reaches, and fails on any flop input, gate enable or
+output outside the pin's own reset module and its domain's handshake
+outputs, or when a handshake output or the logic's reset register is not
+reached. On the synthesized netlist of the RTL before the registered resets
+it fails with 229 endpoints from ``rst_n`` (the skid buffers, the lane
+configuration gates, the FIFO) and 456 from ``presetn`` (every ``pclk``
+register and gate). It passes on both releases' synthesized netlists in CI
+and on their final databases in ``make signoff``.
+``make reset-paths-selftest`` synthesizes a copy whose configuration request
+takes the port reset and requires the check to fail on it, naming the
+request flop (run record "Reset assertion").
+
 Release 1.1 bench
 -----------------
 
@@ -274,6 +293,11 @@ the copy's synthesized netlist with ``FLOOR`` at 0.
 
 Not covered
 -----------
+
+The reset race itself (a reset edge inside the setup window of an edge, a
+pulse below the flops' minimum clear width) is not simulated. The check of
+the reset paths covers it by structure, and the design review (S4 and S5) by
+reasoning only.
 
 The same-cycle meeting of a status transfer that sets ``FRAME_ERROR`` and a
 software clear of that bit cannot be aligned from the ports, because the

@@ -248,3 +248,33 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - stopped
      -
      - ``019_release_1_2_build.rst``
+   * - tree trials on the netlist with the registered resets (nine settings on one placement)
+     - 81f8173 and trial settings
+     - clock tree and its repair
+     - -37.1 to +51.9 (stage report)
+     - 0 to -693.2
+     - -16.2 to +1.2
+     -
+     -
+     -
+     - ``020_reset_assertion.rst``
+   * - release 1.0.1 (registered resets), first build
+     - 81f8173 without the frozen core
+     - final database, views; die 117.342 x 185.760 um, LEF not release 1.0's
+     - +74.4
+     - 0
+     - FF +5.9 (flow)
+     - 0
+     - 0
+     -
+     - ``020_reset_assertion.rst``
+   * - release 1.0.1 at the frozen outline
+     - 4168962
+     - final database, GDS, views, sign-off (28 passed; ``drc`` failed on 2 M6.W.3 markers), project checks
+     - +84.6
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - router 0, deck 2 (M6.W.3)
+     - 11,759
+     - ``020_reset_assertion.rst``

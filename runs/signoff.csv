@@ -1,18 +1,18 @@
 name,figure,value
 saluda_cfar,bench_map_cycles,263199
-saluda_cfar,cell_area_um2,8791.22
+saluda_cfar,cell_area_um2,8643.3
 saluda_cfar,core_area_um2,21078
 saluda_cfar,die_area_um2,22055.3
-saluda_cfar,excepted_endpoints,1624
+saluda_cfar,excepted_endpoints,1627
 saluda_cfar,exceptions,11
-saluda_cfar,hold_slack_ns,0.006819
+saluda_cfar,hold_slack_ns,0.001994
 saluda_cfar,max_delays_ns,16
 saluda_cfar,period_ns,1
-saluda_cfar,power_mw,47.4024
-saluda_cfar,setup_slack_ns,0.040532
-saluda_cfar,synth_cells,61603
-saluda_cfar,timed_endpoints,35112
-saluda_cfar,wire_length_um,315277
+saluda_cfar,power_mw,47.74
+saluda_cfar,setup_slack_ns,0.084572
+saluda_cfar,synth_cells,60184
+saluda_cfar,timed_endpoints,35118
+saluda_cfar,wire_length_um,313319
 saluda_cfar_1_2,bench_map_cycles,263199
 saluda_cfar_1_2,cell_area_um2,8635.44
 saluda_cfar_1_2,core_area_um2,21078
