@@ -129,8 +129,16 @@ database (run record "Reset assertion"):
      - 154.7 to 210.8
      - 170.0 to 204.7
      - 39.5 (``det_tvalid``)
-
-Release 1.1.1 has no figures yet, since its build is open.
+   * - 1.1.1
+     - SS
+     - 281.3 to 382.1
+     - 265.0 to 318.7
+     - 109.8 (``det_tvalid``)
+   * - 1.1.1
+     - FF
+     - 155.1 to 211.7
+     - 170.1 to 207.3
+     - 33.5 (``det_tvalid``)
 
 The order in which the two resets are released decides what a
 configuration write held open through both resets does. The interface

@@ -24,7 +24,7 @@ come with a clone of the branch.
      - built, not signed off (``drc``: 2 M6.W.3 markers)
    * - 1.1.1
      - RTL of 81f8173, flow of 4168962
-     - ECO build not finished and not signed off
+     - built, not signed off (``drc`` as 1.0.1, ``electrical``: slew on 43 patch pins)
    * - 1.2
      - first build from the flow of 5da9f4b
      - deferred, not signed off
@@ -394,10 +394,20 @@ again under the trunk rule's double M6 width. Release 1.1's ECO steps give
 such nets a rule with M6 at the minimum width (design review E21), and
 release 1.0's rounds need the same before release 1.0.1 can sign off.
 
-Release 1.1.1's ECO build was still running when these documents were
-written, so its sign-off, project checks and reset window are open. Open
-too: the fix above and a clean ``make signoff RELEASE=1`` of both releases,
-after which the README names the commit of the signed-off databases.
+Release 1.1.1 is release 1.1's ECO (847 cells added, 535 removed) on
+release 1.0.1's database. It met setup +81.9 ps and hold +10.6 ps in
+sign-off (its goals: at least +35.5 and +10 ps), ``clk`` insertion 243.7 to
+344.0 ps and ``pclk`` 139.4 to 205.2 ps at SS, 21.64 mW with partial and
+idle at 39.7% and 9.6%, eight chains, four-state clean, clean reset paths, a
+reset window of 109.8 ps (SS) and 33.5 ps (FF), and an LEF equal to
+release 1.0's. Sign-off failed ``drc`` on the same two markers and
+``electrical`` on 43 pins of patch cells whose input slew is 335.2 ps
+against 320 ps. Its ``bench``, ``coverage`` and ``mutants`` failed in that
+run only because the stage-by-stage build had not generated the copy's
+``floor`` case; run again with the case, ``bench``, ``coverage`` and
+``gatesim`` passed. Open: both faults, and a clean ``make signoff
+RELEASE=1`` of both releases, after which the README names the commit of
+the signed-off databases.
 
 Release 1.2: scan and clock-tree recovery
 -----------------------------------------

@@ -217,3 +217,40 @@ fix is open. The project checks on the same database all passed:
 
 ``rtl`` notes that 8 of 26,376 compare points (the ranker ``ranks``
 registers) rest on 20,000 random cycles and not on a proof.
+
+Release 1.1.1
+-------------
+
+Release 1.1's ECO steps on release 1.0.1's final database (847 cells added,
+535 removed, 72 endpoints rewired), with ``make floor-final floor-gds
+floor-views``, then ``signoff run --record`` and ``make floor-checks``. The
+first hold step met DRT-1231 and routed clean on its second attempt. The
+frozen table was written again from the new ECO logs (``make
+floor-frozen``), and the LEF equals release 1.0's::
+
+  final ss: setup WNS 81.9 ps TNS 0.0 ps, hold WNS 22.7 ps TNS 0.0 ps
+  final ff: setup WNS 275.8 ps TNS 0.0 ps, hold WNS 10.6 ps TNS 0.0 ps
+  FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 43 pins over; worst floor_patch_588/B 0.3352 ns (at most 0.32)
+  FAIL  drc          3 of 4 items passed
+          fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (101.60, 74.64)
+  SIGNOFF FAIL saluda_cfar_floor (not signed off): 25 passed; failed: bench, coverage, mutants, drc, electrical
+
+``bench``, ``coverage`` and ``mutants`` failed because the stage-by-stage
+build had not made the phony ``floor-src``, whose prerequisite generates the
+copy's ``floor`` case ("case file build/floor/src/tests/cases/floor.hex is
+missing"). With the case generated, ``signoff run --only
+bench,coverage,gatesim`` passed all three; ``make signoff`` makes the case
+itself. ``goals`` passed (setup +81.9 ps, hold +10.6 ps, within the frozen
+bounds of cells added and nets routed), and ``rtl`` notes that 12 of 26,568
+compare points rest on 20,000 random cycles. The project checks passed:
+``clk`` 243.7 to 344.0 ps and ``pclk`` 139.4 to 205.2 ps at SS (skew 65.8
+ps, design review E14), 21.64 mW full load with 39.7% partial and 9.6% idle,
+eight chains (1,157 to 1,160 on ``clk``, 458 on ``pclk``), four-state, SLVT
+0%, 8,401 of 8,586 flops gated, reset paths clean, and the reset window at
+109.8 ps (SS) and 33.5 ps (FF).
+
+Not done in this run: the fix of the M6.W.3 stub in release 1.0's ECO
+rounds, the slew of the patch net, ``mutants`` of release 1.1.1 with the
+case present, the hand-off read-back of either release, and one clean
+``make signoff RELEASE=1``.

@@ -278,3 +278,13 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - router 0, deck 2 (M6.W.3)
      - 11,759
      - ``020_reset_assertion.rst``
+   * - release 1.1.1 (release 1.1's ECO on release 1.0.1)
+     - 4168962
+     - final database, GDS, views, sign-off (25 passed; ``drc``, ``electrical`` failed, and ``bench``, ``coverage``, ``mutants`` without the copy's case), project checks
+     - +81.9
+     - 0
+     - +10.6 (sign-off)
+     -
+     - router 0, deck 2 (M6.W.3)
+     -
+     - ``020_reset_assertion.rst``

@@ -17,7 +17,7 @@ floor.
 | 1.0 | d76b126 | signed off, replaced by 1.0.1 | the detector as specified |
 | 1.1 | 77a87b2 | signed off, replaced by 1.1.1 | adds the `FLOOR` register (0x044), a lower bound on the threshold, as a functional ECO on release 1.0's routed database |
 | 1.0.1 | RTL of 81f8173, flow of 4168962 | built, not signed off (`drc`) | release 1.0 with each domain's reset assertion registered, laid out again at the frozen outline |
-| 1.1.1 | RTL of 81f8173, flow of 4168962 | ECO build not finished | release 1.1's ECO on release 1.0.1's database |
+| 1.1.1 | RTL of 81f8173, flow of 4168962 | built, not signed off (`drc`, `electrical`) | release 1.1's ECO on release 1.0.1's database |
 | 1.2 | flow of 6c2a591 | deferred, not signed off | release 1.1's function implemented again with scan chains ordered by clock gate and a new clock tree |
 
 Releases 1.0 and 1.1 reset their logic from each synchronizer's
@@ -33,8 +33,12 @@ in the same top. Histories and open items of every release are in
 
 Release 1.0's flow at commit 4168962 built release 1.0.1 from an empty build
 folder, and `signoff run --record` and the project checks read its final
-database (run record "Reset assertion"). Release 1.1.1's ECO build on that
-database had not finished when this README was written.
+database (run record "Reset assertion"). Release 1.1.1, release 1.1's ECO
+on that database, met setup +81.9 ps and hold +10.6 ps, `clk` insertion of
+243.7 to 344.0 ps, 21.64 mW (39.7% partial, 9.6% idle), a reset window of
+109.8 and 33.5 ps and every project check, and failed sign-off's `drc` on
+the same markers and `electrical` on the slew of 43 patch pins (releases
+document).
 
 | Target (the specification's unless stated) | Release 1.0.1 | Check |
 | --- | --- | --- |
@@ -76,10 +80,14 @@ Open:
   M6 width in a short stub. Release 1.1's ECO steps already give such nets
   a rule with M6 at the minimum width; release 1.0's rounds need the same.
   It stands in `signoff/pending`.
-- Release 1.1.1: its ECO build, sign-off, project checks and reset window.
+- Release 1.1.1 fails `electrical`: 43 pins of patch cells see 335.2 ps of
+  slew against 320 ps, on a net that the ECO patch joins. Its `bench`,
+  `coverage` and `mutants` failed in the recorded run only because the
+  stage-by-stage build had not generated the copy's `floor` case; run again,
+  `bench`, `coverage` and `gatesim` passed.
 - One clean `make signoff RELEASE=1` of both releases, whose commit the
-  README will then name; the views in `views/` are release 1.0.1's, and
-  `views/1.1` still holds release 1.1's.
+  README will then name. The views in `views/` and `views/1.1` are those of
+  releases 1.0.1 and 1.1.1.
 - Release 1.2 is deferred; its open items stand in `signoff/pending` and
   the releases document.
 - From the review of the change: a reset pulse below the flops' minimum
@@ -142,7 +150,7 @@ the interface specification against its bound, and `make hold-cells-selftest`,
 | `eco/` | release 1.1's changes to the RTL, model, testbench, cases and file list, as patches |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the view and read-back scripts and their make rules |
-| `views/` | the LEF and Liberty views of release 1.0.1 (its LEF equals release 1.0's), release 1.1's in `views/1.1` and release 1.2's first build's in `views/1.2` |
+| `views/` | the LEF and Liberty views of release 1.0.1 (its LEF equals release 1.0's), release 1.1.1's in `views/1.1` and release 1.2's first build's in `views/1.2` |
 | `signoff/` | the sign-off configurations of the three releases, the specification's limits, release 1.1's frozen table and the pending list |
 | `doc/` | plan, interface specification, design review, verification, integration notes and releases |
 | `runs/` | the table of runs and a record of each run that decided something |
