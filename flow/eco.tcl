@@ -176,6 +176,7 @@ puts "eco wires: removed from [dict size $stale_nets] nets"
 global_route -end_incremental -congestion_report_file $report_dir/[file tail $output]_congestion.rpt
 
 # route
+eco_trunk_rules $block
 set_thread_count $route_thread_count
 eco_detailed_route $block $report_dir/[file tail $output]_route.log [list \
   -output_drc $report_dir/[file tail $output]_drc.rpt \

@@ -51,3 +51,37 @@ proc eco_detailed_route {block log_file route_args} {
   close $channel
   error "eco route: no access point on $pin, [[$iterm getNet] getName] listed for the next attempt"
 }
+
+# Release 1.0's trunk rule doubles width and spacing on M6 and M7. A trunk net
+# that an ECO routes again among new wires, or that the detailed router rips
+# up and routes again while it repairs a neighbour, can take an M6 stub
+# shorter than its double width, which the kit's deck reads as vertical M6 of
+# an even multiple of the minimum width (M6.W.3). Such a net takes a copy of
+# the rule whose M6 keeps the double spacing at the minimum width; M7 keeps
+# double width and spacing.
+proc eco_trunk_rule {block rule} {
+  if {[$rule getName] ne "clock_trunk"} {
+    return $rule
+  }
+  set eco [$block findNonDefaultRule clock_trunk_eco]
+  if {$eco eq "NULL"} {
+    create_ndr -name clock_trunk_eco -width {M7 *2} -spacing {M6:M7 *2}
+    set eco [$block findNonDefaultRule clock_trunk_eco]
+  }
+  return $eco
+}
+
+# Every trunk net takes the ECO rule before an ECO's detailed route, since
+# the router may rip up any of them. Their wires stay as they are: the
+# double-width wires already in place meet the copy too.
+proc eco_trunk_rules {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      $net setNonDefaultRule [eco_trunk_rule $block $rule]
+      incr count
+    }
+  }
+  puts "eco trunk rule: $count trunk nets on clock_trunk_eco"
+}

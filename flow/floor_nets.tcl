@@ -11,24 +11,6 @@ source [file dirname [info script]]/eco_route.tcl
 # a session with timing loaded), so its pins are taken off and put back
 # instead; that is enough for a net that release 1.0's database routed.
 
-# Release 1.0's trunk rule doubles width and spacing on M6 and M7. Routed
-# again by the incremental router among the ECO's new wires, a trunk net took
-# M6 stubs shorter than their double width, which the kit's deck reads as
-# vertical M6 of an even multiple of the minimum width (M6.W.3). A trunk net
-# that the ECO routes again therefore takes a copy of the rule whose M6 keeps
-# the double spacing at the minimum width.
-proc floor_eco_rule {block rule} {
-  if {[$rule getName] ne "clock_trunk"} {
-    return $rule
-  }
-  set eco [$block findNonDefaultRule clock_trunk_eco]
-  if {$eco eq "NULL"} {
-    create_ndr -name clock_trunk_eco -width {M7 *2} -spacing {M6:M7 *2}
-    set eco [$block findNonDefaultRule clock_trunk_eco]
-  }
-  return $eco
-}
-
 proc floor_remake_net {block net} {
   if {[llength [$net getBTerms]] > 0} {
     set wire [$net getWire]
@@ -57,7 +39,7 @@ proc floor_remake_net {block net} {
   set net [odb::dbNet_create $block $name]
   $net setSigType $type
   if {$rule ne "NULL"} {
-    set rule [floor_eco_rule $block $rule]
+    set rule [eco_trunk_rule $block $rule]
     $net setNonDefaultRule $rule
     puts "floor rule [$net getName]: [$rule getName]"
   }

@@ -87,7 +87,7 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -verbose
+repair_design -slew_margin $floor_slew_margin -cap_margin $floor_cap_margin -verbose
 foreach net $held {
   $net setDoNotTouch 0
 }
