@@ -167,8 +167,8 @@ this version.
    * - Q5
      - ``rst_n`` falling within the delay from the pin through the synchronizer's clear and one gate before an edge lets the transfer at that edge complete in the master's view, while the block drops it.
      - low
-     - The specification bounds the window (at most 120 ps at SS and 45 ps at FF before the edge at the pin), and the integration notes give each release's figures (117.2 and 39.5 ps on release 1.0.1).
-     - ``make reset-window`` in ``make signoff`` on every release's final database, with its extracted parasitics, SS and FF; run record "Reset assertion"
+     - The specification bounds the window (at most 120 ps at SS and 45 ps at FF before the edge at the pin), and the integration notes give each release's figures (117.2 and 39.5 ps on release 1.0.1, 110.2 and 33.6 ps on release 1.1.1).
+     - ``make reset-window`` in ``make signoff`` on every release's final database, with its extracted parasitics, SS and FF; run records "Reset assertion" and "Reset assertion sign-off"
    * - Q6
      - A reset edge inside the setup window of a status load could load a mixture of old and new counts.
      - low
@@ -357,6 +357,16 @@ releases, not by a review. The ids of this table are its own.
      - medium
      - The check traces every path from each pin, with each pin's own allowed endpoints, and fails when a handshake output or the logic's reset register is not reached.
      - ``make reset-paths`` on the netlist before the change (fails on both pins) and ``make reset-paths-selftest``
+   * - S9
+     - Found by sign-off, not by the review: in release 1.0.1's first ECO round the detailed router routed part of the trunk net ``clknet_0_g_lane[0].u_lane.u_lane_queue.g_entry[2].entry_clk`` again, though the round had changed none of its pins, and the trunk rule's double M6 width left a short stub that the kit's deck reads as vertical M6 of an even multiple of the minimum width (M6.W.3, two markers). Release 1.1's steps gave the copy of the rule (E21) only to the nets that they made again.
+     - high
+     - Before each detailed route of release 1.0's ECO rounds every trunk net takes ``clock_trunk_eco``, since the router can rip up any of them; the double-width wires already in place meet the copy.
+     - sign-off ``drc`` of release 1.0.1; ECO logs ``5_3_eco`` and ``5_4_eco`` (``eco trunk rule`` lines)
+   * - S10
+     - Found by sign-off, not by the review: release 1.1.1's route step repaired the nets that the patch touched on placement estimates, which read a patch net's slew about 13% under the extracted value, and 43 pins of patch cells came to 335.2 ps against 320 ps.
+     - medium
+     - Repair of the touched nets aims 20% under the slew and capacitance limits (``flow/settings/floor.tcl``); every other net stays held.
+     - sign-off ``electrical`` of release 1.1.1; ECO log ``7_3_route`` (``floor added`` lines)
 
 Release 1.2
 -----------

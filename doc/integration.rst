@@ -109,7 +109,7 @@ block drops. ``make reset-window`` measures the delay from ``rst_n`` to
 parasitics, and the clock arrival at the flops that drive those ports, and
 ``make signoff`` fails when the window opens more than 120 ps (SS) or 45 ps
 (FF) before the edge at the ``clk`` pin. The figures of each release's final
-database (run record "Reset assertion"):
+database, both signed off (run record "Reset assertion sign-off"):
 
 .. list-table::
    :header-rows: 1
@@ -131,14 +131,14 @@ database (run record "Reset assertion"):
      - 39.5 (``det_tvalid``)
    * - 1.1.1
      - SS
-     - 281.3 to 382.1
-     - 265.0 to 318.7
-     - 109.8 (``det_tvalid``)
+     - 282.1 to 383.2
+     - 265.0 to 319.4
+     - 110.2 (``det_tvalid``)
    * - 1.1.1
      - FF
-     - 155.1 to 211.7
-     - 170.1 to 207.3
-     - 33.5 (``det_tvalid``)
+     - 155.5 to 212.2
+     - 170.1 to 207.8
+     - 33.6 (``det_tvalid``)
 
 The order in which the two resets are released decides what a
 configuration write held open through both resets does. The interface

@@ -458,7 +458,7 @@ Each step writes a database in ``build/floor/saluda_cfar``:
    * - ``7_2_place.odb``
      - each new cell takes the nearest run of abutting fillers that is at least its width; only those fillers are removed, every other cell is locked while the new cells are legalized; new flops stitched into chains
    * - ``7_3_route.odb``
-     - slew, capacitance and fanout repaired on the nets whose pins changed, with every other net held; those nets are made again once the incremental router has started and are routed globally and in detail
+     - slew, capacitance and fanout repaired on the nets whose pins changed, aiming 20% under the limits, since the placement estimate read a patch net's slew about 13% under the extracted value (335.2 ps against 320 ps at 43 pins of release 1.1.1's first build); every other net is held; those nets are made again once the incremental router has started and are routed globally and in detail
    * - ``7_4_hold.odb``, ``7_5_hold.odb``
      - two rounds of hold repair to 10 ps at SS and FF with the test inputs free, repaired 2 ps above that aim on extracted parasitics, then a delay cell on each load pin still below 10 ps, functional or in shift mode; the new cells go into filler runs as above, the nets that they split are made again and routed, and the result is extracted and timed
    * - ``7_6_delay.odb``, ``7_7_delay.odb``
@@ -487,7 +487,13 @@ full rule, the ``pclk`` leaf that the new gate joins took M6 stubs shorter
 than their double width, which the kit's deck reads as vertical M6 of an even
 multiple of the minimum width (M6.W.3, four markers in the sign-off run of the
 second build, run record "Release 1.1 ECO: second build"). Only that leaf and
-the new gate's own output are such nets.
+the new gate's own output are such nets. The detailed router can also rip up
+and route again part of a trunk net whose pins nothing changed, while it
+repairs a neighbour: in release 1.0.1's first ECO round it left two such
+markers on a ``clk`` trunk net. Every trunk net therefore takes
+``clock_trunk_eco`` before each detailed route of release 1.0's ECO rounds
+(``flow/eco.tcl``, run record "Reset assertion sign-off"); the double-width
+wires already in place meet the copy, so only new M6 shapes change.
 
 The trunk rule adds no spacing on M4 and M5, where the root trunk of ``clk``
 runs, and two nets that the patch changed were routed again on the tracks

@@ -20,11 +20,11 @@ come with a clone of the branch.
      - 77a87b2, with the flow and databases of 3e7b079
      - signed off; its reset assertion is untimed (replaced by 1.1.1)
    * - 1.0.1
-     - RTL of 81f8173, flow of 4168962
-     - built, not signed off (``drc``: 2 M6.W.3 markers)
+     - RTL of 81f8173, flow of 7efaf2a
+     - signed off
    * - 1.1.1
-     - RTL of 81f8173, flow of 4168962
-     - built, not signed off (``drc`` as 1.0.1, ``electrical``: slew on 43 patch pins)
+     - RTL of 81f8173, flow of 7efaf2a
+     - signed off
    * - 1.2
      - first build from the flow of 5da9f4b
      - deferred, not signed off
@@ -380,34 +380,60 @@ section Resets; design review, table Reset assertion), laid out again by
 release 1.0's flow and release 1.1's ECO at the frozen outline. Their LEF
 is release 1.0's. ``make reset-paths`` fails on the RTL of releases 1.0 and
 1.1 (229 and 456 untimed endpoints) and passes on both new netlists and on
-release 1.0.1's final database.
+the final databases of both.
 
-Release 1.0.1's build (run record "Reset assertion") met every target of
-the specification that the project checks measure: setup +84.6 ps and hold
-+2.0 ps in sign-off, ``clk`` insertion 235.2 to 333.3 ps and ``pclk`` 151.6
-to 201.0 ps at SS, full-load cell power 21.54 mW with partial and idle at
-39.7% and 9.6%, SLVT 0%, 97.8% of flops gated, eight scan chains, four-state
-clean, and a reset window of 117.2 ps (SS) and 39.5 ps (FF) against the
-bound of 120 and 45 ps. Sign-off passed 28 checks and failed ``drc`` on two
-M6.W.3 markers on a clock trunk net that release 1.0's ECO round routed
-again under the trunk rule's double M6 width. Release 1.1's ECO steps give
-such nets a rule with M6 at the minimum width (design review E21), and
-release 1.0's rounds need the same before release 1.0.1 can sign off.
+Release 1.0.1 is release 1.0's flow at commit 7efaf2a on the RTL of commit
+81f8173, and release 1.1.1 release 1.1's ECO (847 cells added, 535 removed)
+on release 1.0.1's final database. Both are signed off (run record "Reset
+assertion sign-off"): ``SIGNOFF PASS`` with 29 checks for release 1.0.1 and
+30 for release 1.1.1, and every project check passes on both final
+databases.
 
-Release 1.1.1 is release 1.1's ECO (847 cells added, 535 removed) on
-release 1.0.1's database. It met setup +81.9 ps and hold +10.6 ps in
-sign-off (its goals: at least +35.5 and +10 ps), ``clk`` insertion 243.7 to
-344.0 ps and ``pclk`` 139.4 to 205.2 ps at SS, 21.64 mW with partial and
-idle at 39.7% and 9.6%, eight chains, four-state clean, clean reset paths, a
-reset window of 109.8 ps (SS) and 33.5 ps (FF), and an LEF equal to
-release 1.0's. Sign-off failed ``drc`` on the same two markers and
-``electrical`` on 43 pins of patch cells whose input slew is 335.2 ps
-against 320 ps. Its ``bench``, ``coverage`` and ``mutants`` failed in that
-run only because the stage-by-stage build had not generated the copy's
-``floor`` case; run again with the case, ``bench``, ``coverage`` and
-``gatesim`` passed. Open: both faults, and a clean ``make signoff
-RELEASE=1`` of both releases, after which the README names the commit of
-the signed-off databases.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0.1
+     - Release 1.1.1
+   * - setup / hold, sign-off
+     - +84.6 / +2.0 ps
+     - +82.2 / +10.2 ps (goals: at least +35.5 and +10 ps)
+   * - ``clk`` insertion at SS
+     - 235.2 to 333.3 ps
+     - 244.3 to 344.1 ps
+   * - ``pclk`` insertion at SS
+     - 151.6 to 201.0 ps
+     - 139.7 to 205.3 ps (skew 65.6 ps, design review E14)
+   * - standard-cell power at SS, partial, idle
+     - 21.54 mW, 39.7%, 9.6%
+     - 21.65 mW, 39.7%, 9.6%
+   * - SLVT, gated flops
+     - 0%, 97.8%
+     - 0%, 97.8%
+   * - scan, four-state, reset paths
+     - eight chains, pass, pass
+     - eight chains, pass, pass
+   * - reset window, SS / FF (bound 120 / 45 ps)
+     - 117.2 / 39.5 ps
+     - 110.2 / 33.6 ps
+   * - LEF
+     - equal to release 1.0's
+     - equal to release 1.0's
+
+The first builds (run record "Reset assertion", flow of commit 4168962) met
+the same figures but failed sign-off. The detailed router of release 1.0's
+first ECO round had ripped up part of a ``clk`` trunk net and routed it again
+at the trunk rule's double M6 width, which left two M6.W.3 markers; every
+trunk net now takes the ECO copy of the rule before each ECO route (design
+review S9). Release 1.1's route step had repaired the touched nets on
+placement estimates that read a patch net's slew 13% low, and 43 pins came
+to 335.2 ps against 320 ps; repair now aims 20% under the limits (design
+review S10).
+
+Open: the hand-off read-back of both releases and a ``make signoff
+RELEASE=1`` from an empty build folder were not run on these databases; the
+review's S5 (a reset pulse below the flops' minimum clear width) and the
+unsimulated reset race stand as in the design review.
 
 Release 1.2: scan and clock-tree recovery
 -----------------------------------------

@@ -288,3 +288,23 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - router 0, deck 2 (M6.W.3)
      -
      - ``020_reset_assertion.rst``
+   * - release 1.0.1 from its first ECO round, trunk nets on the ECO rule
+     - 7efaf2a
+     - final database, GDS, views, sign-off (``SIGNOFF PASS``, 29 checks), project checks
+     - +84.6
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - router 0, deck 0
+     - 11,759
+     - ``021_reset_assertion_signoff.rst``
+   * - release 1.1.1, touched nets repaired 20% under the limits
+     - 7efaf2a
+     - final database, GDS, views, sign-off (``SIGNOFF PASS``, 30 checks), project checks
+     - +82.2
+     - 0
+     - +10.2 (sign-off)
+     -
+     - router 0, deck 0
+     - 11,847
+     - ``021_reset_assertion_signoff.rst``

@@ -28,16 +28,16 @@ saluda_cfar_1_2,synth_cells,62207
 saluda_cfar_1_2,timed_endpoints,35370
 saluda_cfar_1_2,wire_length_um,327801
 saluda_cfar_floor,bench_map_cycles,263199
-saluda_cfar_floor,cell_area_um2,8728.93
+saluda_cfar_floor,cell_area_um2,8730.94
 saluda_cfar_floor,core_area_um2,21078
 saluda_cfar_floor,die_area_um2,22055.3
 saluda_cfar_floor,excepted_endpoints,1691
 saluda_cfar_floor,exceptions,11
-saluda_cfar_floor,hold_slack_ns,0.010587
+saluda_cfar_floor,hold_slack_ns,0.01022
 saluda_cfar_floor,max_delays_ns,16
 saluda_cfar_floor,period_ns,1
-saluda_cfar_floor,power_mw,47.8406
-saluda_cfar_floor,setup_slack_ns,0.081912
+saluda_cfar_floor,power_mw,47.8421
+saluda_cfar_floor,setup_slack_ns,0.082202
 saluda_cfar_floor,synth_cells,60811
 saluda_cfar_floor,timed_endpoints,35376
-saluda_cfar_floor,wire_length_um,330920
+saluda_cfar_floor,wire_length_um,330918

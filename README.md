@@ -16,8 +16,8 @@ floor.
 | --- | --- | --- | --- |
 | 1.0 | d76b126 | signed off, replaced by 1.0.1 | the detector as specified |
 | 1.1 | 77a87b2 | signed off, replaced by 1.1.1 | adds the `FLOOR` register (0x044), a lower bound on the threshold, as a functional ECO on release 1.0's routed database |
-| 1.0.1 | RTL of 81f8173, flow of 4168962 | built, not signed off (`drc`) | release 1.0 with each domain's reset assertion registered, laid out again at the frozen outline |
-| 1.1.1 | RTL of 81f8173, flow of 4168962 | built, not signed off (`drc`, `electrical`) | release 1.1's ECO on release 1.0.1's database |
+| 1.0.1 | RTL of 81f8173, flow of 7efaf2a | signed off | release 1.0 with each domain's reset assertion registered, laid out again at the frozen outline |
+| 1.1.1 | RTL of 81f8173, flow of 7efaf2a | signed off | release 1.1's ECO on release 1.0.1's database |
 | 1.2 | flow of 6c2a591 | deferred, not signed off | release 1.1's function implemented again with scan chains ordered by clock gate and a new clock tree |
 
 Releases 1.0 and 1.1 reset their logic from each synchronizer's
@@ -31,14 +31,16 @@ in the same top. Histories and open items of every release are in
 
 ## Results of release 1.0.1
 
-Release 1.0's flow at commit 4168962 built release 1.0.1 from an empty build
-folder, and `signoff run --record` and the project checks read its final
-database (run record "Reset assertion"). Release 1.1.1, release 1.1's ECO
-on that database, met setup +81.9 ps and hold +10.6 ps, `clk` insertion of
-243.7 to 344.0 ps, 21.64 mW (39.7% partial, 9.6% idle), a reset window of
-109.8 and 33.5 ps and every project check, and failed sign-off's `drc` on
-the same markers and `electrical` on the slew of 43 patch pins (releases
-document).
+Release 1.0's flow at commit 7efaf2a built release 1.0.1 from its routed
+database of the flow of commit 4168962 (the stages before the first ECO
+round have the same inputs in both), and release 1.1's ECO then built
+release 1.1.1 on its final database. `make signoff`, and `signoff run
+--record` again for each release, read both final databases: `SIGNOFF PASS`
+with 29 checks for release 1.0.1 and 30 for release 1.1.1, and every project
+check passes on both (run record "Reset assertion sign-off"). Release 1.1.1
+met setup +82.2 ps and hold +10.2 ps, `clk` insertion of 244.3 to 344.1 ps,
+21.65 mW (39.7% partial, 9.6% idle) and a reset window of 110.2 and 33.6 ps
+(releases document).
 
 | Target (the specification's unless stated) | Release 1.0.1 | Check |
 | --- | --- | --- |
@@ -59,7 +61,7 @@ document).
 | no control output unknown after reset | every control output known | `make x-check` |
 | reset assertion timed (project) | no untimed endpoint from either reset pin | `make reset-paths` on the final database |
 | reset window (interface specification) at most 120 ps (SS), 45 ps (FF) | 117.2 ps, 39.5 ps | `make reset-window` |
-| DRC, LVS, equivalence | LVS and `equiv` pass, `rtl` passes with 8 of 26,376 compare points (the ranker `ranks` registers) on 20,000 random cycles and not on a proof; **DRC fails on 2 M6.W.3 markers** | sign-off `drc`, `lvs`, `equiv`, `rtl` |
+| DRC, LVS, equivalence | DRC, LVS and `equiv` pass; `rtl` passes with 8 of 26,376 compare points (the ranker `ranks` registers) on 20,000 random cycles and not on a proof | sign-off `drc`, `lvs`, `equiv`, `rtl` |
 | testbench, coverage, mutants | 12 runs pass on the RTL and both netlists, 100% lines and branches, the four documented survivors | sign-off `bench`, `gatesim`, `coverage`, `mutants` (CI) |
 
 ## Closed and open
@@ -67,27 +69,22 @@ document).
 Closed: the registered reset assertion in both domains and both releases'
 sources, its check on the netlist (seen to fail on the RTL before the change
 and on a planted fault), the review of the changed plan (design review
-S1 to S8), the reset window measured on release 1.0.1 and held by
-`make signoff` to the bound that the interface specification now gives, the
-specification's corrections to framing, throughput, transfer timing, status
-bounds, record order and lane status addresses, and the clock-tree settings
-and ECO-route retry that the new netlist needed.
+S1 to S10), the reset window measured on both releases' final databases and
+held by `make signoff` to the bound that the interface specification gives,
+the specification's corrections to framing, throughput, transfer timing,
+status bounds, record order and lane status addresses, the clock-tree
+settings and ECO-route retry that the new netlist needed, and sign-off of
+releases 1.0.1 and 1.1.1: every trunk net takes the ECO copy of the trunk
+rule before release 1.0's ECO routes (design review S9), and release 1.1's
+repair of the touched nets aims 20% under the slew and capacitance limits
+(S10). The views in `views/` and `views/1.1` are those of the signed-off
+databases.
 
 Open:
 
-- Release 1.0.1 fails sign-off's `drc` on two M6.W.3 markers: a clock trunk
-  net that release 1.0's ECO round routed again kept the trunk rule's double
-  M6 width in a short stub. Release 1.1's ECO steps already give such nets
-  a rule with M6 at the minimum width; release 1.0's rounds need the same.
-  It stands in `signoff/pending`.
-- Release 1.1.1 fails `electrical`: 43 pins of patch cells see 335.2 ps of
-  slew against 320 ps, on a net that the ECO patch joins. Its `bench`,
-  `coverage` and `mutants` failed in the recorded run only because the
-  stage-by-stage build had not generated the copy's `floor` case; run again,
-  `bench`, `coverage` and `gatesim` passed.
-- One clean `make signoff RELEASE=1` of both releases, whose commit the
-  README will then name. The views in `views/` and `views/1.1` are those of
-  releases 1.0.1 and 1.1.1.
+- The hand-off read-back (`make handoff-check`, `make floor-handoff-check`)
+  has not been run on releases 1.0.1 and 1.1.1, nor one `make signoff
+  RELEASE=1` from an empty build folder.
 - Release 1.2 is deferred; its open items stand in `signoff/pending` and
   the releases document.
 - From the review of the change: a reset pulse below the flops' minimum
