@@ -430,8 +430,13 @@ placement estimates that read a patch net's slew 13% low, and 43 pins came
 to 335.2 ps against 320 ps; repair now aims 20% under the limits (design
 review S10).
 
-Open: the hand-off read-back of both releases and a ``make signoff
-RELEASE=1`` from an empty build folder were not run on these databases; the
+``make handoff-check`` and ``make floor-handoff-check`` read back every
+view of both releases: the LEF, the Liberty views against flat timing
+(within 0.5 ps for release 1.0.1 and 0.9 ps for release 1.1.1, SS and FF),
+the netlist with its SPEF under both modes' constraints, and the GDS.
+
+Open: one ``make signoff RELEASE=1`` from an empty build folder has not
+ended on these releases; the
 review's S5 (a reset pulse below the flops' minimum clear width) and the
 unsimulated reset race stand as in the design review.
 

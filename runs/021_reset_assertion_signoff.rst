@@ -151,6 +151,15 @@ and its views are byte for byte those in ``views/``. Both reset windows lie
 within the bound of 120 ps (SS) and 45 ps (FF) that the interface
 specification gives.
 
-Not done in this run: the hand-off read-back of either release
-(``make handoff-check``, ``make floor-handoff-check``), and one
-``make signoff RELEASE=1`` from an empty build folder.
+Hand-off read-back
+------------------
+
+``make handoff-check`` and ``make floor-handoff-check`` on the same
+databases printed ``readback ...: PASS`` for the LEF, both Liberty views
+against flat timing, the netlist with its SPEF under both modes'
+constraints at SS and FF, and the GDS. The Liberty arcs came within 0.5 ps
+of flat timing for release 1.0.1 and within 0.9 ps for release 1.1.1 (76
+compared figures each).
+
+Not done in this run: one ``make signoff RELEASE=1`` from an empty build
+folder.

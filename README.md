@@ -78,13 +78,14 @@ releases 1.0.1 and 1.1.1: every trunk net takes the ECO copy of the trunk
 rule before release 1.0's ECO routes (design review S9), and release 1.1's
 repair of the touched nets aims 20% under the slew and capacitance limits
 (S10). The views in `views/` and `views/1.1` are those of the signed-off
-databases.
+databases, and `make handoff-check` and `make floor-handoff-check` read
+every view back (LEF, Liberty within 0.5 and 0.9 ps of flat timing, netlist
+with SPEF in both modes, GDS).
 
 Open:
 
-- The hand-off read-back (`make handoff-check`, `make floor-handoff-check`)
-  has not been run on releases 1.0.1 and 1.1.1, nor one `make signoff
-  RELEASE=1` from an empty build folder.
+- One `make signoff RELEASE=1` of releases 1.0.1 and 1.1.1 from an empty
+  build folder has not ended.
 - Release 1.2 is deferred; its open items stand in `signoff/pending` and
   the releases document.
 - From the review of the change: a reset pulse below the flops' minimum
@@ -107,8 +108,9 @@ target runs `signoff run --only lock,design,bench,coverage,mutants` on the
 configurations of releases 1.0 and 1.1, the reset-path check on both
 synthesized netlists, and release 1.0's flow through placement with
 `signoff run --early` on the globally placed database and the floorplan and
-cell checks on the placed one. A clean checkout of commit 4168962 took
-12 min 51 s, with release 1.1.1's ECO build running beside it.
+cell checks on the placed one. A clean checkout of commit e4ca6de took
+11 min 0 s, with a release build and the hand-off read-back running beside
+it.
 
     make signoff            # releases 1.0 and 1.1 to GDS, their views, signoff run --record, own checks
     make signoff RELEASE=1  # the same with the release bars
