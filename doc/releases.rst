@@ -435,8 +435,13 @@ view of both releases: the LEF, the Liberty views against flat timing
 (within 0.5 ps for release 1.0.1 and 0.9 ps for release 1.1.1, SS and FF),
 the netlist with its SPEF under both modes' constraints, and the GDS.
 
-Open: one ``make signoff RELEASE=1`` from an empty build folder has not
-ended on these releases; the
+``make signoff RELEASE=1`` on a clean checkout of commit e4ca6de with an
+empty build folder rebuilt release 1.0.1 from synthesis to the same
+figures: ``SIGNOFF PASS`` with 30 checks, ``record`` among them, and every
+project check.
+
+Open: release 1.1.1's part of that run had not ended (it signs off by
+``signoff run --record``, not yet by ``--release``); the
 review's S5 (a reset pulse below the flops' minimum clear width) and the
 unsimulated reset race stand as in the design review.
 

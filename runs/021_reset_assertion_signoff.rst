@@ -161,5 +161,19 @@ constraints at SS and FF, and the GDS. The Liberty arcs came within 0.5 ps
 of flat timing for release 1.0.1 and within 0.9 ps for release 1.1.1 (76
 compared figures each).
 
-Not done in this run: one ``make signoff RELEASE=1`` from an empty build
-folder.
+Release run
+-----------
+
+``make signoff RELEASE=1`` on a clean checkout of commit e4ca6de, with an
+empty build folder, four threads. Release 1.0.1 was built from synthesis;
+its ECO rounds inserted 276 and 5 cells as above, and its sign-off run
+passed with the release bars::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS saluda_cfar: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its project checks passed with the figures above (reset window 117.2 and
+39.5 ps). Release 1.1.1's ECO met DRT-1231 on the same two pins in its
+first hold step and went on; its part of the run had not ended when this
+record was written, so release 1.1.1's sign-off with the release bars is
+not done.
