@@ -440,8 +440,11 @@ empty build folder rebuilt release 1.0.1 from synthesis to the same
 figures: ``SIGNOFF PASS`` with 30 checks, ``record`` among them, and every
 project check.
 
-Open: release 1.1.1's part of that run had not ended (it signs off by
-``signoff run --record``, not yet by ``--release``); the
+Release 1.1.1's ECO on it signed off with the release bars as well
+(``SIGNOFF PASS saluda_cfar_floor: 31 passed; not applicable: antenna, levels, faults``).
+
+Open: the run's last part, ``make floor-checks`` on release 1.1.1's
+database, had not ended; the
 review's S5 (a reset pulse below the flops' minimum clear width) and the
 unsimulated reset race stand as in the design review.
 

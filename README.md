@@ -87,10 +87,10 @@ Open:
 - One `make signoff RELEASE=1` from an empty build folder, on a clean
   checkout of commit e4ca6de: release 1.0.1 rebuilt from synthesis passed
   (`SIGNOFF PASS`, 30 checks, `record` finding every figure equal to
-  `runs/signoff.csv`, and every project check); release 1.1.1's part had
-  not ended when this README was written (its ECO was in the hold steps,
-  with the same DRT-1231 retries as the recorded build), so release 1.1.1
-  is signed off by `signoff run --record` and not yet by `--release`.
+  `runs/signoff.csv`, and every project check); release 1.1.1's ECO on it
+  also signed off with the release bars (`SIGNOFF PASS saluda_cfar_floor: 31 passed; not applicable: antenna, levels, faults`), but the run's last part,
+  `make floor-checks` on that database, had not ended when this README was
+  written.
 - Release 1.2 is deferred; its open items stand in `signoff/pending` and
   the releases document.
 - From the review of the change: a reset pulse below the flops' minimum
