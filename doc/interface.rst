@@ -178,7 +178,8 @@ and sets the lane's sticky error bit (see `Registers`_).
   The lane then accepts and discards cells up to and including the next cell
   with ``map_tlast``, and the cell after that is cell 0 of a new map. While
   the lane finishes that map it can accept up to two of the cells that it
-  discards, because ``map_tready`` falls one or two cycles after cell 262,143.
+  discards (within two cycles of cell 262,143 when the output path keeps up,
+  later when the lane is stalled).
 
 Detection
 ---------
@@ -306,11 +307,10 @@ Throughput
 A lane accepts one cell per cycle while the detection stream keeps up. A map
 of 262,144 cells takes 263,300 cycles or fewer from the acceptance of cell 0
 to the transfer of its end-of-map record, with ``map_tvalid`` and
-``det_tready`` held high and every lane running, as long as no lane makes
-more than one record per ``LANES`` cycles, averaged over its four-entry
-output queue. The packer takes one record a cycle from the queues in turn,
+``det_tready`` held high and every lane running, as long as no lane runs
+more than three records ahead of one record per ``LANES`` cycles. The packer takes one record a cycle from the queues in turn,
 the rate at which the port drains the FIFO, so while the port keeps up the
-FIFO absorbs no burst. A lane that runs more than about four records ahead of
+FIFO absorbs no burst. A lane that runs more than three records ahead of
 its share stalls, and its map lengthens by the excess records (a bright ridge
 along a Doppler row, or a threshold of 0).
 The testbench prints the map time of its sustained run, with about 50
@@ -474,8 +474,9 @@ transfer. A write to a configuration register sets ``DIRTY``.
 A write to a configuration register while a transfer is in progress waits,
 with ``apb_pready`` low, until the transfer has ended, and then completes,
 so the core never copies a register that is changing. Reads, and writes to
-``CTRL`` and ``STATUS``, never wait. ``APPLY`` reads 0 from the seventh
-``pclk`` edge after the edge that completes the ``APPLY`` write, and a
+``CTRL`` and ``STATUS``, never wait. A ``CTRL`` read whose setup phase is
+sampled at the seventh ``pclk`` edge after the edge that completes the
+``APPLY`` write, or later, returns ``APPLY`` 0, and a
 configuration write right behind ``APPLY`` takes six wait states. When a pending apply and a waiting configuration write meet at the
 end of a transfer, the transfer goes first and the write completes after it.
 A transfer cut off by a core reset leaves its apply pending, so ``APPLY``
