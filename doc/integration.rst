@@ -4,11 +4,14 @@ Saluda-CFAR integration notes
 Saluda-CFAR is delivered as one flat hard macro for the imaging-radar
 processor. These notes give chip integration the outline, pins, clocks,
 resets, supplies, scan and views of the block. The interface specification
-gives the function at the ports. Every figure below comes from the final
-database of the clean sign-off run, built by one ``make signoff`` from an
-empty build folder (run record "Clean sign-off run"), and from the hand-off
-views written from that database (run record "Hand-off views"), unless a row
-names another source.
+gives the function at the ports. The delivered releases are 1.0.1 and
+1.1.1, which share release 1.0's outline, pins and LEF. Every figure below
+comes from their final databases as built by one ``make signoff RELEASE=1``
+from an empty build folder on a clean checkout of commit 1eaaff6, and from
+the hand-off views written from those databases by ``make handoff-check``
+and ``make floor-handoff-check`` (run record "Release run of releases 1.0.1
+and 1.1.1"), unless a row names another source. Where the two releases
+differ, both figures are given.
 
 Outline and pins
 ----------------
@@ -77,20 +80,33 @@ clock pins and the SRAM clock pins, extracted (``make check_clock``):
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Release
+     - Clock
      - SS
      - FF
-   * - ``clk``
-     - 232.6 to 335.6 ps (skew 103.1 ps)
-     - 153.5 to 231.4 ps (skew 77.9 ps)
-   * - ``pclk``
-     - 153.2 to 201.6 ps (skew 48.5 ps)
-     - 95.2 to 129.1 ps (skew 34.0 ps)
+   * - 1.0.1
+     - ``clk``
+     - 235.2 to 333.3 ps (skew 98.1 ps)
+     - 154.4 to 221.4 ps (skew 67.0 ps)
+   * - 1.0.1
+     - ``pclk``
+     - 151.6 to 201.0 ps (skew 49.4 ps)
+     - 94.1 to 128.0 ps (skew 33.9 ps)
+   * - 1.1.1
+     - ``clk``
+     - 244.3 to 344.1 ps (skew 99.8 ps)
+     - 161.7 to 228.9 ps (skew 67.2 ps)
+   * - 1.1.1
+     - ``pclk``
+     - 139.7 to 205.3 ps (skew 65.6 ps)
+     - 87.8 to 130.8 ps (skew 43.1 ps)
 
 Port timing counts from the register clock pin nearest the mean arrival of
-the clock (``clk`` at about 286 ps and ``pclk`` at about 177 ps at SS). The
-top must give each port the budget of the interface specification, counted
-from that point: 450 ps each way on the map streams, 400 ps each way on the
+the clock at the port registers. Sign-off reads that mean at SS as 282.2 ps
+on ``clk`` and 175.9 ps on ``pclk`` in release 1.0.1, and 292.5 ps and
+178.7 ps in release 1.1.1; the hand-off ``func`` constraints name the
+pin. The top must give each port the budget of the interface
+specification, counted from that point: 450 ps each way on the map streams, 400 ps each way on the
 detection stream and 2.5 ns each way on APB, with hold met at 0 ps. The
 block's constraints drive every input with a BUFx4 and load every output with
 4 fF, and these budgets are met with those drivers and loads at SS and FF with
@@ -155,30 +171,69 @@ top may cross the block on M8 only away from the via pads and the straps
 over the SRAMs, which the LEF obstructs.
 
 Sign-off's static drop at SS, with each net fed ideally over its 51 pin
-shapes on M9 and the power of the ``workload`` run (47.4 mW), is 1.26% on
-VDD and 1.19% on VSS, worst at the lane-0 SRAMs. The top-level grid may therefore take up to
-0.74% on VDD and 0.81% on VSS to stay within 2% a rail. Power at the ports
-for the three loads of the specification, at SS with testbench activity:
+shapes on M9 and the power of the ``workload`` run, and what that leaves the
+top-level grid within 2% a rail:
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
+   * - Release
+     - Power
+     - VDD drop, worst at
+     - VSS drop, worst at
+     - Left to the top, VDD / VSS
+   * - 1.0.1
+     - 47.7 mW
+     - 1.25%, a lane-0 line-buffer SRAM
+     - 1.54%, a hold buffer at the west edge (2.1, 112.9 um)
+     - 0.75% / 0.46%
+   * - 1.1.1
+     - 47.8 mW
+     - 1.25%, the same SRAM
+     - 1.54%, the same hold buffer
+     - 0.75% / 0.46%
+
+Power at the ports for the three loads of the specification, at SS with
+testbench activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Load
      - Standard cells
      - SRAMs (estimate)
      - Total
-   * - full (``workload``)
-     - 21.113 mW
+   * - 1.0.1
+     - full (``workload``)
+     - 21.542 mW
      - 11.473 mW
-     - 32.586 mW
-   * - partial (one valid cell in three)
-     - 8.391 mW
+     - 33.016 mW
+   * - 1.0.1
+     - partial (one valid cell in three)
+     - 8.557 mW
      - 4.253 mW
-     - 12.644 mW
-   * - idle (clocks running, no traffic)
-     - 2.029 mW
+     - 12.810 mW
+   * - 1.0.1
+     - idle (clocks running, no traffic)
+     - 2.064 mW
      - 0.645 mW
-     - 2.673 mW
+     - 2.708 mW
+   * - 1.1.1
+     - full
+     - 21.646 mW
+     - 11.473 mW
+     - 33.119 mW
+   * - 1.1.1
+     - partial
+     - 8.602 mW
+     - 4.253 mW
+     - 12.855 mW
+   * - 1.1.1
+     - idle
+     - 2.082 mW
+     - 0.645 mW
+     - 2.726 mW
 
 The SRAM figures rest on the macros' typical-only views and are estimates.
 
@@ -193,27 +248,46 @@ high every clock gate is open and eight chains shift from ``scan_in`` to
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Release
+     - Chains
      - Clock
      - Flops
      - Output
-   * - 0 and 3
+   * - 1.0.1
+     - 0 and 3
      - ``clk``
      - 1,152 each
      - true
-   * - 1, 2, 4, 5 and 6
+   * - 1.0.1
+     - 1, 2, 4, 5 and 6
      - ``clk``
      - 1,153 each
      - inverted
-   * - 7
+   * - 1.0.1
+     - 7
      - ``pclk``
-     - 441
+     - 442
+     - true
+   * - 1.1.1
+     - 0 to 5
+     - ``clk``
+     - 1,160 each
+     - true
+   * - 1.1.1
+     - 6
+     - ``clk``
+     - 1,157
      - inverted
+   * - 1.1.1
+     - 7
+     - ``pclk``
+     - 458
+     - true
 
-``scan_out`` is low whenever ``scan_en`` is low. The six first stages of the
-clock-domain synchronizers and the four reset-synchronizer flops are on no
-chain. Every chain shifted its length through the final netlist (``make
-scan-shift``).
+``scan_out`` is low whenever ``scan_en`` is low. In both releases the six
+first stages of the clock-domain synchronizers and the five
+reset-synchronizer flops are on no chain. Every chain shifted its length
+through each release's final netlist (``make scan-shift``).
 
 The hand-off ``shift`` constraints leave ``scan_en`` free rather than held at
 1, because OpenSTA passes no clock through a clock gate whose test enable is
@@ -225,11 +299,14 @@ chain inputs' 4 ns budget in both domains and ask the top to hold it at least
 Views
 -----
 
-``make handoff`` builds every view from the final database into
-``build/saluda_cfar/handoff/``, after building the database itself when it is
-out of date. ``make handoff-check`` then reads each one back. The LEF and the
-two Liberty files are also committed under ``views/``, and every sign-off run
-holds them equal to the ones just built.
+``make handoff`` builds every view of release 1.0.1 from its final database
+into ``build/saluda_cfar/handoff/``, and ``make floor-handoff`` those of
+release 1.1.1 into ``build/floor/handoff/``, after building the database
+itself when it is out of date. ``make handoff-check`` and ``make
+floor-handoff-check`` then read each one back. The LEF and the two Liberty
+files are also committed, release 1.0.1's under ``views/`` and release
+1.1.1's under ``views/1.1``, and every sign-off run holds them equal to the
+ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +339,9 @@ shifted by the spread between the latest and the earliest arrival. OpenSTA
 and OpenROAD take the smallest delay over parallel arcs in hold analysis
 and the largest in setup analysis. The earliest arcs carry one edge each
 because their Liberty reader keeps only one of two arcs with the same pins,
-timing type and edges. The widest spread is on ``map_tready[0]``, 194.9 ps
-at SS and 117.8 ps at FF. No Liberty reader other than OpenSTA's was tried.
+timing type and edges. The widest spread is on ``map_tready[0]``: 208.0 ps
+at SS and 126.1 ps at FF in release 1.0.1, 211.5 ps and 128.3 ps in
+release 1.1.1. No Liberty reader other than OpenSTA's was tried.
 ``scan_en`` and ``test_mode`` have no arcs, since the functional mode holds
 them low, and ``apb_paddr[1:0]`` are not used.
 
@@ -284,7 +362,7 @@ What was read back
      - every pin linked; every port group meets its budget at SS and FF
    * - Liberty against the netlist and SPEF
      - OpenSTA, both sides without input drivers and derates
-     - every output's earliest and latest clock-to-output and every input's setup and hold slack within 0.5 ps of flat timing, in both readings (below)
+     - every output's earliest and latest clock-to-output and every input's setup and hold slack within 0.5 ps (release 1.0.1) and 0.9 ps (release 1.1.1) of flat timing, in both readings (below)
    * - netlist, SPEF and both SDC files
      - OpenSTA with the kit's libraries
      - every driver with a load annotated; every endpoint constrained in both modes; slack as in sign-off
@@ -307,18 +385,20 @@ compared by their earliest and latest arrival for each edge, counted from
 the clock edge at the block's pin. Inputs are compared by their setup and
 hold slack with a zero input delay at their clock pin. The check fails when
 the Liberty hold or setup of any port is better than flat by more than 2 ps.
-The views come within 0.5 ps of flat timing. What remains is the wire
-between each output buffer and its pin, which the model's tables do not
-count, so the Liberty arrivals come out slightly early. The 2 ps tolerance
-covers that and the rounding of the tables, and lies well below the errors
-that the check was seen to catch: with the release 1.0 views, output hold
-read up to 206.7 ps (SS) and 123.3 ps (FF) better than flat.
+The views come within 0.5 ps (release 1.0.1) and 0.9 ps (release 1.1.1)
+of flat timing. What remains on the outputs is the wire between each output
+buffer and its pin, which the model's tables do not count, so the Liberty
+arrivals come out slightly early. The 2 ps tolerance covers that and the
+rounding of the tables, and lies well below the errors that the check was
+seen to catch: with release 1.0's views before the earliest arcs, output
+hold read up to 206.7 ps (SS) and 123.3 ps (FF) better than flat (run
+record "Hand-off views with earliest arcs").
 
-The figures below come from the views of the release 1.0 database rebuilt
-by the flow (flat slack +40.5 ps setup and +12.1 ps hold at SS, +6.8 ps
-hold at FF, as in the clean run), run record "Hand-off views with earliest
-arcs". Each cell gives the range over the bits and both edges, in ps.
-OpenSTA and OpenROAD gave the same figures.
+The tables below give, for each release, the range over the bits and both
+edges, in ps. OpenSTA and OpenROAD gave the same figures.
+
+Release 1.0.1 (flat slack +84.6 ps setup and +14.7 ps hold at SS, +6.5 ps
+hold at FF):
 
 .. list-table::
    :header-rows: 1
@@ -329,112 +409,225 @@ OpenSTA and OpenROAD gave the same figures.
      - Flat earliest
      - Liberty latest
      - Flat latest
-   * - ``det_tdata``
-     - SS
-     - 373.7 to 406.6
-     - 374.1 to 406.9
-     - 392.7 to 427.1
-     - 393.0 to 427.5
-   * - ``det_tid``
-     - SS
-     - 400.1 to 409.7
-     - 400.4 to 410.0
-     - 421.1 to 430.9
-     - 421.4 to 431.2
-   * - ``det_tlast``
-     - SS
-     - 385.5 to 388.3
-     - 385.8 to 388.6
-     - 405.8 to 408.9
-     - 406.1 to 409.2
-   * - ``det_tvalid``
-     - SS
-     - 422.9 to 433.7
-     - 423.1 to 433.8
-     - 563.5 to 575.1
-     - 563.8 to 575.4
-   * - ``map_tready``
-     - SS
-     - 397.8 to 415.2
-     - 397.7 to 415.4
-     - 514.7 to 593.3
-     - 515.0 to 593.6
-   * - ``apb_prdata``
-     - SS
-     - 261.6 to 330.0
-     - 261.9 to 330.4
-     - 271.9 to 338.4
-     - 272.1 to 338.8
-   * - ``apb_pready``
-     - SS
-     - 290.8 to 296.2
-     - 291.0 to 296.2
-     - 366.4 to 383.8
-     - 366.8 to 384.2
-   * - ``apb_pslverr``
-     - SS
-     - 267.0 to 269.3
-     - 267.2 to 269.5
-     - 276.9 to 279.3
-     - 277.2 to 279.5
-   * - ``det_tdata``
-     - FF
-     - 232.2 to 250.2
-     - 232.6 to 250.5
-     - 243.4 to 262.2
-     - 243.7 to 262.5
-   * - ``det_tid``
-     - FF
-     - 246.1 to 250.9
-     - 246.3 to 251.2
-     - 258.1 to 263.0
-     - 258.4 to 263.3
-   * - ``det_tlast``
-     - FF
-     - 239.0
-     - 239.3
-     - 250.8
-     - 251.2
-   * - ``det_tvalid``
-     - FF
-     - 257.3 to 263.3
-     - 257.5 to 263.4
-     - 342.7 to 347.7
-     - 342.9 to 347.9
-   * - ``map_tready``
-     - FF
-     - 238.2 to 250.4
-     - 238.4 to 250.7
-     - 309.0 to 356.0
-     - 309.2 to 356.3
-   * - ``apb_prdata``
-     - FF
-     - 153.7 to 186.1
-     - 153.9 to 186.5
-     - 159.2 to 190.7
-     - 159.4 to 191.2
-   * - ``apb_pready``
-     - FF
-     - 166.8 to 171.5
-     - 167.2 to 171.8
-     - 205.4 to 218.7
-     - 205.7 to 219.1
-   * - ``apb_pslverr``
-     - FF
-     - 156.3 to 156.4
-     - 156.6
-     - 161.8
-     - 162.1
 
-Over all outputs and edges, the Liberty earliest arrival is at most 0.01 ps
-later than flat (hold) and the Liberty latest at most 0.48 ps earlier
-(setup). The setup and hold slacks of the 110 inputs with paths agree with
-flat timing within 0.01 ps at both corners. ``rst_n`` and ``presetn``, which
-the constraints bound by a maximum delay instead of an input delay, are not
-compared, and ``scan_out`` has no paths in the functional mode. The figures
-of every bit are written to
-``build/saluda_cfar/handoff/readback/compare_liberty_sta_ss.txt`` and the
-files of the same name for ``openroad`` and ``ff``.
+   * - ``det_tdata``
+     - SS
+     - 375.4 to 410.6
+     - 375.6 to 410.9
+     - 393.9 to 433.0
+     - 394.1 to 433.3
+   * - ``det_tid``
+     - SS
+     - 411.1 to 413.9
+     - 411.4 to 414.2
+     - 432.3 to 435.9
+     - 432.6 to 436.2
+   * - ``det_tlast``
+     - SS
+     - 389.1 to 392.4
+     - 389.4 to 392.7
+     - 410.7 to 414.1
+     - 411.0 to 414.5
+   * - ``det_tvalid``
+     - SS
+     - 421.0 to 429.0
+     - 421.3 to 429.2
+     - 606.1 to 619.7
+     - 606.5 to 620.1
+   * - ``map_tready``
+     - SS
+     - 383.8 to 443.5
+     - 383.9 to 443.8
+     - 579.2 to 595.6
+     - 579.4 to 595.9
+   * - ``apb_prdata``
+     - SS
+     - 254.9 to 322.2
+     - 255.2 to 322.5
+     - 264.2 to 330.5
+     - 264.4 to 330.9
+   * - ``apb_pready``
+     - SS
+     - 275.1 to 281.1
+     - 275.3 to 281.2
+     - 293.6 to 302.8
+     - 293.9 to 303.1
+   * - ``apb_pslverr``
+     - SS
+     - 261.9 to 263.8
+     - 262.3 to 264.2
+     - 271.1 to 273.1
+     - 271.5 to 273.5
+   * - ``det_tdata``
+     - FF
+     - 232.4 to 252.9
+     - 232.7 to 253.2
+     - 243.3 to 265.6
+     - 243.6 to 265.9
+   * - ``det_tid``
+     - FF
+     - 251.3 to 253.4
+     - 251.6 to 253.7
+     - 263.5 to 265.8
+     - 263.8 to 266.1
+   * - ``det_tlast``
+     - FF
+     - 242.3 to 242.6
+     - 242.6 to 242.9
+     - 254.8 to 255.0
+     - 255.2 to 255.3
+   * - ``det_tvalid``
+     - FF
+     - 253.4 to 259.3
+     - 253.7 to 259.6
+     - 367.4 to 374.2
+     - 367.8 to 374.6
+   * - ``map_tready``
+     - FF
+     - 232.4 to 266.8
+     - 232.7 to 267.2
+     - 351.0 to 358.6
+     - 351.4 to 358.8
+   * - ``apb_prdata``
+     - FF
+     - 150.1 to 183.0
+     - 150.3 to 183.4
+     - 155.1 to 187.5
+     - 155.3 to 187.9
+   * - ``apb_pready``
+     - FF
+     - 161.8 to 163.1
+     - 162.1 to 163.3
+     - 169.0 to 174.4
+     - 169.3 to 174.7
+   * - ``apb_pslverr``
+     - FF
+     - 152.6 to 152.7
+     - 153.0 to 153.1
+     - 157.8 to 157.9
+     - 158.1 to 158.3
+
+Release 1.1.1 (flat slack +82.2 ps setup and +23.4 ps hold at SS, +10.2 ps
+hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Corner
+     - Liberty earliest
+     - Flat earliest
+     - Liberty latest
+     - Flat latest
+
+   * - ``det_tdata``
+     - SS
+     - 385.5 to 420.6
+     - 385.7 to 420.9
+     - 404.1 to 443.1
+     - 404.3 to 443.4
+   * - ``det_tid``
+     - SS
+     - 421.2 to 423.9
+     - 421.5 to 424.2
+     - 442.4 to 445.9
+     - 442.7 to 446.2
+   * - ``det_tlast``
+     - SS
+     - 399.1 to 402.4
+     - 399.4 to 402.7
+     - 420.7 to 424.2
+     - 421.1 to 424.6
+   * - ``det_tvalid``
+     - SS
+     - 431.0 to 439.0
+     - 431.3 to 439.3
+     - 610.1 to 623.7
+     - 610.4 to 624.1
+   * - ``map_tready``
+     - SS
+     - 383.8 to 443.6
+     - 383.9 to 443.8
+     - 582.6 to 599.2
+     - 582.8 to 599.5
+   * - ``apb_prdata``
+     - SS
+     - 263.3 to 341.8
+     - 263.7 to 342.2
+     - 272.2 to 351.1
+     - 272.6 to 351.5
+   * - ``apb_pready``
+     - SS
+     - 280.7 to 287.0
+     - 280.9 to 287.2
+     - 301.9 to 311.5
+     - 302.2 to 311.8
+   * - ``apb_pslverr``
+     - SS
+     - 268.5 to 270.4
+     - 268.9 to 270.8
+     - 277.6 to 279.4
+     - 278.0 to 279.8
+   * - ``det_tdata``
+     - FF
+     - 240.2 to 260.6
+     - 240.4 to 260.9
+     - 251.1 to 273.3
+     - 251.3 to 273.6
+   * - ``det_tid``
+     - FF
+     - 259.0 to 261.1
+     - 259.3 to 261.4
+     - 271.2 to 273.5
+     - 271.5 to 273.8
+   * - ``det_tlast``
+     - FF
+     - 249.9 to 250.2
+     - 250.3 to 250.6
+     - 262.5 to 262.7
+     - 262.8 to 263.0
+   * - ``det_tvalid``
+     - FF
+     - 261.1 to 267.0
+     - 261.4 to 267.3
+     - 370.0 to 376.9
+     - 370.3 to 377.3
+   * - ``map_tready``
+     - FF
+     - 232.5 to 266.9
+     - 232.7 to 267.2
+     - 353.2 to 360.8
+     - 353.5 to 361.0
+   * - ``apb_prdata``
+     - FF
+     - 155.0 to 191.3
+     - 155.5 to 191.8
+     - 159.8 to 196.0
+     - 160.3 to 196.4
+   * - ``apb_pready``
+     - FF
+     - 165.1 to 166.5
+     - 165.4 to 166.7
+     - 173.6 to 179.3
+     - 173.9 to 179.6
+   * - ``apb_pslverr``
+     - FF
+     - 156.3 to 156.5
+     - 156.7 to 156.9
+     - 161.4 to 161.7
+     - 161.8 to 162.0
+
+In release 1.0.1, over all outputs and edges, the Liberty earliest arrival
+is 0.1 to 0.5 ps earlier than flat (hold) and the Liberty latest at most
+0.5 ps earlier (setup); in release 1.1.1 both are 0.1 to 0.9 ps earlier.
+The setup and hold slacks of the 110 inputs with paths agree with flat
+timing within 0.01 ps at both corners in both releases, but for the hold
+slack of ``apb_paddr[4]`` at FF in release 1.1.1, which the view gives
+0.2 ps lower than flat timing. ``rst_n`` and ``presetn``, which the constraints bound by a
+maximum delay instead of an input delay, are not compared, and ``scan_out``
+has no paths in the functional mode. The figures of every bit are written
+to ``readback/compare_liberty_sta_ss.txt`` in each release's hand-off folder,
+and to the files of the same name for ``openroad`` and ``ff``.
 
 Known limits
 ------------
@@ -442,10 +635,12 @@ Known limits
 * The Liberty arcs and constraints are taken with an ideal edge at every
   input pin, the clocks' included, so the transition of the top's driver
   does not slow the block's own paths in the model. With a BUFx4 on every
-  input, as the block's constraints assume, flat timing reads the latest
+  input, as the block's constraints assume, flat timing read the latest
   clock-to-output up to 6.9 ps (SS) and 3.2 ps (FF) later than the views,
-  and input hold up to 3.2 ps (SS) and 1.4 ps (FF) worse. A top timed from
-  the views should keep that margin at these ports.
+  and input hold up to 3.2 ps (SS) and 1.4 ps (FF) worse. These figures
+  were measured once, on release 1.0's views (run record "Hand-off views
+  with earliest arcs"), and not on those of releases 1.0.1 and 1.1.1. A top
+  timed from the views should keep that margin at these ports.
 * The read-back's port budgets from the Liberty views count from the middle
   of the model's clock insertion range, since the model gives no mean
   arrival, and leave out the input driver and the derates. Their slacks are

@@ -441,12 +441,17 @@ figures: ``SIGNOFF PASS`` with 30 checks, ``record`` among them, and every
 project check.
 
 Release 1.1.1's ECO on it signed off with the release bars as well
-(``SIGNOFF PASS saluda_cfar_floor: 31 passed; not applicable: antenna, levels, faults``).
+(``SIGNOFF PASS saluda_cfar_floor: 31 passed; not applicable: antenna, levels, faults``);
+that run's last part, ``make floor-checks``, had not ended at the time. The
+same target on a clean checkout of commit 1eaaff6, which changes only
+documents, ran to its end from an empty build folder and exited 0 after
+3 h 32 min: both releases signed off with the release bars (30 and 31
+checks) and every project check passed on both final databases, ``make
+floor-checks`` included (run record "Release run of releases 1.0.1 and
+1.1.1"). The integration notes take their figures from these databases.
 
-Open: the run's last part, ``make floor-checks`` on release 1.1.1's
-database, had not ended; the
-review's S5 (a reset pulse below the flops' minimum clear width) and the
-unsimulated reset race stand as in the design review.
+Open: the review's S5 (a reset pulse below the flops' minimum clear width)
+and the unsimulated reset race stand as in the design review.
 
 Release 1.2: scan and clock-tree recovery
 -----------------------------------------

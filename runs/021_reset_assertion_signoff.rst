@@ -180,4 +180,5 @@ bars::
   SIGNOFF PASS saluda_cfar_floor: 31 passed; not applicable: antenna, levels, faults
 
 The run's last part, ``make floor-checks`` on release 1.1.1's database, had
-not ended when this record was written.
+not ended when this record was written; run record "Release run of releases
+1.0.1 and 1.1.1" ran the same target to its end.

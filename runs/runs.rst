@@ -308,3 +308,13 @@ tree the clocks are ideal. Area is standard-cell area without fill.
      - router 0, deck 0
      - 11,847
      - ``021_reset_assertion_signoff.rst``
+   * - release run of both releases from an empty build folder
+     - 1eaaff6 (build inputs of 7efaf2a)
+     - final databases, GDS, views, sign-off (``SIGNOFF PASS``, 30 and 31 checks with the release bars), project checks, hand-off read-back of both
+     - +84.6 / +82.2
+     - 0
+     - +2.0 / +10.2 (sign-off)
+     -
+     - router 0, deck 0
+     - 11,759 / 11,847
+     - ``022_release_run.rst``

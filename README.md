@@ -40,7 +40,9 @@ with 29 checks for release 1.0.1 and 30 for release 1.1.1, and every project
 check passes on both (run record "Reset assertion sign-off"). Release 1.1.1
 met setup +82.2 ps and hold +10.2 ps, `clk` insertion of 244.3 to 344.1 ps,
 21.65 mW (39.7% partial, 9.6% idle) and a reset window of 110.2 and 33.6 ps
-(releases document).
+(releases document). One `make signoff RELEASE=1` from an empty build
+folder at commit 1eaaff6 rebuilt both releases to the same figures (run
+record "Release run of releases 1.0.1 and 1.1.1").
 
 | Target (the specification's unless stated) | Release 1.0.1 | Check |
 | --- | --- | --- |
@@ -80,17 +82,16 @@ repair of the touched nets aims 20% under the slew and capacitance limits
 (S10). The views in `views/` and `views/1.1` are those of the signed-off
 databases, and `make handoff-check` and `make floor-handoff-check` read
 every view back (LEF, Liberty within 0.5 and 0.9 ps of flat timing, netlist
-with SPEF in both modes, GDS).
+with SPEF in both modes, GDS). One `make signoff RELEASE=1` from an empty
+build folder, on a clean checkout of commit 1eaaff6, rebuilt both releases
+and exited 0 after 3 h 32 min: `SIGNOFF PASS` with 30 checks (release
+1.0.1) and 31 checks (release 1.1.1), `record` finding every figure equal
+to `runs/signoff.csv`, and every project check on both final databases
+(run record "Release run of releases 1.0.1 and 1.1.1"). The integration
+notes give the figures of these two delivered databases.
 
 Open:
 
-- One `make signoff RELEASE=1` from an empty build folder, on a clean
-  checkout of commit e4ca6de: release 1.0.1 rebuilt from synthesis passed
-  (`SIGNOFF PASS`, 30 checks, `record` finding every figure equal to
-  `runs/signoff.csv`, and every project check); release 1.1.1's ECO on it
-  also signed off with the release bars (`SIGNOFF PASS saluda_cfar_floor: 31 passed; not applicable: antenna, levels, faults`), but the run's last part,
-  `make floor-checks` on that database, had not ended when this README was
-  written.
 - Release 1.2 is deferred; its open items stand in `signoff/pending` and
   the releases document.
 - From the review of the change: a reset pulse below the flops' minimum
