@@ -409,7 +409,6 @@ hold at FF):
      - Flat earliest
      - Liberty latest
      - Flat latest
-
    * - ``det_tdata``
      - SS
      - 375.4 to 410.6
@@ -519,7 +518,6 @@ hold at FF):
      - Flat earliest
      - Liberty latest
      - Flat latest
-
    * - ``det_tdata``
      - SS
      - 385.5 to 420.6
