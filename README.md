@@ -114,9 +114,8 @@ target runs `signoff run --only lock,design,bench,coverage,mutants` on the
 configurations of releases 1.0 and 1.1, the reset-path check on both
 synthesized netlists, and release 1.0's flow through placement with
 `signoff run --early` on the globally placed database and the floorplan and
-cell checks on the placed one. A clean checkout of commit e4ca6de took
-11 min 0 s, with a release build and the hand-off read-back running beside
-it.
+cell checks on the placed one. A clean checkout of commit 86938f4 took
+10 min 54 s on an otherwise idle machine.
 
     make signoff            # releases 1.0 and 1.1 to GDS, their views, signoff run --record, own checks
     make signoff RELEASE=1  # the same with the release bars
